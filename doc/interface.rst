@@ -1,0 +1,231 @@
+=========================================
+Lublin-CFAR interface
+=========================================
+
+:Level: ``lublin_cfar``
+
+1 Ports
+=======
+
+The block has one core clock domain (``clk``), one configuration ring domain
+(``ring_clk``) and the scan ports. The table below lists every port. Inputs
+other than ``rec_ready``, ``rst_n``, ``ring_rst_n``, ``scan_en`` and
+``test_mode`` are captured by a flip-flop next to the pin, and every output is
+driven from a flip-flop.
+
+.. table:: Ports of ``lublin_cfar``
+
+   ===============  =====  ======  ==========  ================================================
+   Port             Dir    Width   Clock       Function
+   ===============  =====  ======  ==========  ================================================
+   ``clk``          in     1       --          Core clock, 117.5 MHz
+   ``rst_n``        in     1       async       Core reset, active low
+   ``pix_valid``    in     1       clk         Pixel beat valid
+   ``pix_ready``    out    1       clk         Pixel beat accepted when high with ``pix_valid``
+   ``pix_data``     in     64      clk         Four 16-bit pixels, pixel 0 in bits 15:0
+   ``pix_first``    in     1       clk         First beat of a tile
+   ``pix_last``     in     1       clk         Last beat of a tile
+   ``rec_valid``    out    1       clk         Record valid
+   ``rec_ready``    in     1       clk         Record accepted when high with ``rec_valid``
+   ``rec_data``     out    64      clk         Detection record
+   ``rec_first``    out    1       clk         First record of a tile
+   ``rec_last``     out    1       clk         Last record of a tile
+   ``ring_clk``     in     1       --          Configuration ring clock, 20 MHz
+   ``ring_rst_n``   in     1       async       Ring reset, active low
+   ``ring_din``     in     1       ring_clk    Ring serial data in
+   ``ring_load``    in     1       ring_clk    Load request, one cycle after the last bit
+   ``ring_dout``    out    1       ring_clk    Ring serial data out
+   ``scan_en``      in     1       --          Scan shift enable, 0 in functional mode
+   ``test_mode``    in     1       --          Test mode, 0 in functional mode
+   ``scan_in``      in     9       clk/ring    Scan chain inputs, chain 8 on ``ring_clk``
+   ``scan_out``     out    9       clk/ring    Scan chain outputs, tied low in the RTL
+   ===============  =====  ======  ==========  ================================================
+
+Every transfer on a stream takes place at a rising edge of ``clk`` at which
+both valid and ready are high. A source must hold valid and its data until
+the transfer. The block holds ``rec_valid``, ``rec_data``, ``rec_first`` and
+``rec_last`` stable while ``rec_valid`` is high and ``rec_ready`` is low.
+
+2 Pixel stream
+==============
+
+2.1 Tiles
+---------
+
+A tile is a sequence of rows of 512 pixels, sent in raster order as beats of
+four pixels. A row takes 128 beats. Pixel *i* of a beat occupies bits
+``16*i+15`` to ``16*i`` of ``pix_data`` and lies in column ``4*b+i`` of the
+row, where *b* is the beat's index in the row. Pixels are unsigned 16-bit
+intensities.
+
+The first beat of a tile carries ``pix_first``. The last beat carries
+``pix_last``. A tile holds 1 to 4,095 rows. A tile that reaches 4,095 rows
+without ``pix_last`` is ended as if its 524,160th beat carried ``pix_last``.
+
+2.2 Acceptance
+--------------
+
+``pix_ready`` is high while the intake holding register is empty, the
+detector is enabled or a tile is in progress, no flush is running, and the
+output FIFO has room for every record that can still arrive. The intake
+passes at most one beat to the pipeline every eight cycles, so ``pix_ready``
+is high in at most one cycle of eight while the input is always valid.
+
+2.3 Outcomes at the pixel port
+------------------------------
+
+The table below gives the outcome of each case in which the stream does not
+follow the tile format.
+
+.. table:: Pixel stream cases
+
+   ======================================  ==============================================================
+   Case                                    Outcome
+   ======================================  ==============================================================
+   Beat without ``pix_first`` while idle   Accepted and discarded.
+   ``pix_first`` inside a tile             Ignored. The beat is an ordinary beat of the current tile.
+   ``pix_first`` and ``pix_last`` on one   A tile of one row. The beat is column 0 to 3, and the row is
+   beat                                    completed with zero pixels.
+   ``pix_last`` before a row's last beat   The row is completed with zero pixels, which give records as
+                                           received pixels do. The tile holds that row.
+   Beat during a flush                     Not accepted. ``pix_ready`` is low until the flush ends.
+   Detector disabled while idle            No tile starts. ``pix_ready`` is low.
+   Detector disabled inside a tile         The tile and its flush finish. No new tile starts.
+   Pixel of value 0                        Taken as 1, so its log-intensity is 0.
+   ======================================  ==============================================================
+
+3 Record stream
+===============
+
+Every pixel of a tile leaves as exactly one 64-bit record, in raster order.
+The first record of a tile carries ``rec_first`` and its last record
+``rec_last``. A tile of *H* rows gives 512 *H* records. The fields of
+``rec_data`` are listed below. The number formats are given in the
+specification.
+
+.. table:: Record fields
+
+   ======  ==================  ===========  =============================================
+   Bits    Field               Format       Content
+   ======  ==================  ===========  =============================================
+   63      decision            1 bit        1 when the cell exceeds its threshold
+   62:47   log_intensity       u4.12        log2 of the cell under test
+   46:31   log_threshold       s6.10        log2 of the threshold, saturated
+   30:16   roughness           u5.10        roughness a = -alpha, 1.0 to 31.999
+   15:0    log_scale           s6.10        log2 of the scale gamma, saturated
+   ======  ==================  ===========  =============================================
+
+A record whose window reaches outside the tile (row below 12 or above
+*H* - 13, column below 12 or above 499) is an edge record. Its decision is 0
+unless ``EDGE_DECIDE`` is set. Its other fields are computed with every pixel
+outside the tile taken as log-intensity 0.
+
+4 Configuration ring
+====================
+
+4.1 Frame
+---------
+
+The ring is a shift chain of 326 bits on ``ring_clk`` behind the
+``ring_din`` pin flip-flop. The master sets up bit *i* of the frame on
+``ring_din`` for rising edge *t* + *i*, for *i* = 0 to 325, and sets up
+``ring_load`` high for edge *t* + 326 alone. The chain shifts at every
+edge, and the value that edge *k* samples on ``ring_din`` is driven on
+``ring_dout`` from edge *k* + 326 to edge *k* + 327.
+
+The frame holds the fields below, in the order in which they are sent.
+Multi-bit fields are sent most significant bit first.
+
+.. table:: Ring frame
+
+   ===========  ===========  ==============  ==========================================================
+   Frame bits   Field        Reset value     Function
+   ===========  ===========  ==============  ==========================================================
+   0            ENABLE       0               1 lets new tiles start
+   1            EDGE_DECIDE  0               1 keeps the computed decision of edge records
+   2 to 5       LOOKS        1               Number of looks, 1 to 15, 0 for 16
+   6 to 325     THRESHOLD    all 0           Twenty s6.10 entries T[0] to T[19], T[0] sent first
+   ===========  ===========  ==============  ==========================================================
+
+The reset values are those of the core's copy after a core reset. The ring's
+own update registers are not reset.
+
+4.2 Load and transfer
+---------------------
+
+A load copies the chain into the ring's update registers and opens a
+transfer to the core, unless a transfer is already open. The transfer stays
+open until the core has copied the registers and the four-phase handshake
+has returned to idle. In the ring cycle after ``ring_load`` is sampled, the
+last bit of the chain (the bit on ``ring_dout``) is replaced by the busy
+bit: 0 when the load was taken, 1 when it was ignored because a transfer was
+open. ``ring_dout`` shows the busy bit from edge *t* + 327 to edge
+*t* + 328, in place of frame bit 1.
+
+The core copies the configuration only while no tile is in the solver
+section, which runs from the unit that forms the cumulants to the threshold
+unit. A tile enters that section with its first cell at the cumulant unit and
+leaves it with its last record at the threshold unit. Every record of a tile
+therefore uses one configuration. A transfer opened during a tile completes
+after the tile's last record has left the threshold unit.
+
+.. table:: Ring cases
+
+   ===========================================  ===================================================
+   Case                                         Outcome
+   ===========================================  ===================================================
+   ``ring_load`` while a transfer is open       Ignored. The busy bit reads 1.
+   ``ring_load`` held high for several cycles   Each cycle is a separate load request.
+   Load while the detector is idle              Copied within about 10 core cycles.
+   Load during a tile                           Copied after the tile's last record.
+   Ring input before the ring reset releases    Ignored (see section 5).
+   ===========================================  ===================================================
+
+5 Resets
+========
+
+Each reset is asserted and released through a two-flip-flop synchronizer on
+its own clock, so both edges take effect at the second rising clock edge
+after the pin changes. With ``test_mode`` at 1 the synchronizers are
+bypassed.
+
+The minimum lengths below cover the synchronizer and the clearing of every
+pipeline and handshake of the domain.
+
+.. table:: Reset lengths
+
+   ================  ==================================  ==================================
+   Reset             Minimum low time                    Ready after release
+   ================  ==================================  ==================================
+   ``rst_n``         4 cycles of ``clk``                 ``pix_ready`` may rise 3 cycles after
+   ``ring_rst_n``    4 cycles of ``ring_clk``            first ``ring_din`` bit 3 cycles after
+   ================  ==================================  ==================================
+
+A core reset alone:
+
+- drops ``pix_ready`` and ``rec_valid`` at the second ``clk`` edge after
+  ``rst_n`` falls, and keeps them low until after release;
+- discards the tile in progress and every record not yet transferred;
+- returns the core's configuration to its reset values (disabled), so the
+  ring master must load again;
+- returns the core side of the handshake to idle. A transfer that the ring
+  holds open completes after the core reset ends.
+
+A ring reset alone:
+
+- clears the shift chain, the load flip-flop and the ring side of the
+  handshake;
+- leaves the update registers and the core's configuration unchanged;
+- ends an open transfer. If the core has not yet copied, it does not copy.
+
+A transfer accepted at either stream port in the two cycles between the fall
+of ``rst_n`` and the assertion of the synchronized reset is a normal
+transfer. Records accepted then are complete.
+
+6 Scan
+======
+
+With ``test_mode`` and ``scan_en`` at 1, each chain shifts from
+``scan_in[n]`` to ``scan_out[n]`` on its clock. Chains 0 to 7 are on ``clk``
+and chain 8 on ``ring_clk``. The chain lengths are listed in the integration
+notes.
