@@ -1,0 +1,249 @@
+=========================================
+Lublin-CFAR verification
+=========================================
+
+:Level: ``lublin_cfar``
+
+1 Testbench
+===========
+
+The top-level testbench ``lublin_cfar_tb`` (``tb/lublin_cfar_tb.sv``) holds
+the block once, as ``dut``, and drives it only at its ports. It was written
+from the specification and the interface document, and its expected records
+come from the bit-exact reference model ``model/cfar_model.py``. The model
+implements the arithmetic of the specification, section 2, and the tile
+framing of section 3.2 and of the interface document, sections 2 and 3.
+``model/make_cases.py`` writes the input and expected files of every run
+into ``tests/cases/``.
+
+The testbench is built by Verilator with ``--binary --timing`` and runs from
+the project root, one run per ``+test=`` plusarg. The core clock period is
+taken from ``+period_ns`` (8.51 ns by default) and the ring clock runs at
+50 ns. The ring clock starts 13.333 ns after the core clock, so no edge of
+one clock meets an edge of the other, and every input changes at a falling
+edge of its own clock.
+
+Each run starts with both resets low from a random start state and judges
+no output until the core reset has acted. It ends with ``BENCH PASS``, or
+with ``BENCH FAIL`` after printing each miss as an ``ERROR`` line. A
+watchdog ends a run that exceeds its cycle budget. With ``+trace`` every
+transferred record is printed as ``TRACE <record> <first> <last>``, for the
+comparison of two netlists.
+
+2 Case files
+============
+
+Each run reads four files, listed below. Every file begins with a comment
+line naming its generator. Files are regenerated with
+``python3 model/make_cases.py``.
+
+.. table:: Case files
+
+   =========================  ==============================================================
+   File                       Content, one line each
+   =========================  ==============================================================
+   ``configs.hex``            Ring frame, frame bit 0 in bit 325 (82 hex digits)
+   ``RUN_pixels.hex``         Beat: bit 65 ``pix_last``, bit 64 ``pix_first``, bits 63:0 data
+   ``RUN_records.hex``        Record: bit 65 ``rec_last``, bit 64 ``rec_first``, bits 63:0 data
+   ``RUN_index.hex``          Entry: beat start, beat count, record start, record count
+   =========================  ==============================================================
+
+An index entry is one tile under one configuration. Entries that share
+their beats are the alternative outcomes of one tile, and a tile passes when
+every record matches one of them. The configurations are listed below.
+
+.. table:: Configurations
+
+   =====  ======  ===========  =====  ====================================================
+   Name   ENABLE  EDGE_DECIDE  LOOKS  THRESHOLD
+   =====  ======  ===========  =====  ====================================================
+   A      1       0            1      1 look, false-alarm rate 10\ :sup:`-3`
+   B      1       1            4      4 looks, 10\ :sup:`-4`
+   C      1       0            0      16 looks, 10\ :sup:`-6`
+   E      1       1            2      2 looks, 10\ :sup:`-2`
+   OFF    0       1            7      7 looks, 10\ :sup:`-5`
+   HIGH   1       1            3      Alternately 32767 and -32768, to saturate
+   HELD   1       1            15     15 looks, 10\ :sup:`-3`, T[0] = -20
+   X      1       0            9      9 looks, 10\ :sup:`-2`
+   =====  ======  ===========  =====  ====================================================
+
+Frame bits 0 to 16 of HELD are all 1, so every chain content seen during a
+held ``ring_load`` still enables the detector.
+
+3 Checks
+========
+
+The checks below run in every cycle of every run once the first reset has
+acted. Transfers are judged at the falling edge from the values that stood
+at the rising edge before.
+
+.. table:: Continuous checks
+
+   ======================================  ===================================================================
+   Check                                   Rule
+   ======================================  ===================================================================
+   Record order and content                Each transferred record equals the next expected record, with
+                                           ``rec_first`` and ``rec_last``. A record with none expected fails.
+   Record held                             While ``rec_valid`` is high and ``rec_ready`` low, ``rec_valid``,
+                                           ``rec_data``, ``rec_first`` and ``rec_last`` do not change.
+   Beats a frame                           No three beats of a tile are accepted within 9 cycles.
+   Flush                                   After a ``pix_last`` beat, no beat is accepted for
+                                           8 (*z* + 1,538) cycles, *z* being the zero beats that complete
+                                           the row.
+   Core reset                              ``pix_ready`` and ``rec_valid`` are low from the second
+                                           ``clk`` edge after ``rst_n`` falls to the second edge after it
+                                           rises. Transfers at the first two edges are normal. The records
+                                           still expected are dropped at the second edge.
+   Ring chain                              The value sampled on ``ring_din`` at ring edge *k* is on
+                                           ``ring_dout`` after edge *k* + 326, for samples from the third
+                                           edge after the ring reset is released.
+   Busy bit                                After edge *t* + 327 ``ring_dout`` carries the busy bit of the
+                                           load sampled at edge *t* + 326. Each run states its value.
+   ======================================  ===================================================================
+
+Discarded beats while idle are not counted by the beats-a-frame check, as
+they never reach the intake holding register.
+
+4 Runs
+======
+
+The runs are listed below in the order of the sign-off list. Times are for
+Verilator on the RTL, in seconds of wall time.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 40 40 6
+
+   * - Plusargs
+     - Drives
+     - Checks
+     - Time
+   * - +test=scenes
+     - Four tiles under A, C, HIGH and B: a bright target in the guard ring of row 12 (25 rows), clutter bands and ships (28 rows), extreme values (4 rows), one beat with ``pix_first`` and ``pix_last``
+     - Every record against the model
+     - 0.5
+   * - +test=workload
+     - Input always valid and output always ready. A 100-row tile with saturated and zero rows, then two 2-row tiles back to back
+     - Every record. ``FIGURE cycles_per_kpixel`` over rows 20 to 27, at most 2,000. Time between the first beats of the short tiles at most (*H* + 12) x 1,024 + 24 cycles, plus 7 because a beat is accepted up to 8 cycles before it issues. ``FIGURE tile_cycles_per_kpixel`` over both short tiles
+     - 0.7
+   * - +test=stalls
+     - Bursty random ``pix_valid`` and ``rec_ready`` (0 to 100%, held 20 to 400 cycles), ``rec_ready`` low for 6,000 cycles from the last beat of a tile and at 1% for 2,000 more, a last tile with nothing after it
+     - Every record once and in order, records held while not ready, no beat during the flush, every record of the last tile out
+     - 0.4
+   * - +test=stream
+     - Beats while idle, ``pix_first`` inside a tile, ``pix_last`` in mid-row and on the first beat of a row, detector disabled while idle and inside a tile
+     - Idle beats taken and discarded, tiles as the model splits the stream, no beat taken for 3,000 cycles while disabled
+     - 0.4
+   * - +test=config
+     - Calibration tile. Load of B 30 cycles before the last record of a tile under A, load of C inside the next tile and of X while C waits. Load swept in steps of 6 cycles from 132 cycles before to 6 cycles after the first record, over 24 one-row tiles
+     - Tile before the change all A and the tile after it all B, busy bit 1 for X, next tile under C. Each sweep tile wholly under the new or wholly under the previous configuration, the first step new, the last previous, no new one after a previous one
+     - 1.2
+   * - +test=ring
+     - Random shifting, ``ring_load`` held for 17 cycles after a frame, ring reset with ``ring_load`` high, a frame shifted from the first allowed cycle after a ring reset
+     - Chain echo, first busy bit 0 and a 1 after every 0, tile under the chain content of the last taken load, detector still enabled after the reset, tile under C
+     - 0.2
+   * - +test=core_reset
+     - Core reset after 1,000 records of a tile while B waits, during intake, and during a flush stalled by ``rec_ready``. A beat offered from the first cycle after each release
+     - Outcomes of the interface document, section 5: B copied after the reset, reset values without an open transfer, no stale record
+     - 0.3
+   * - +test=ring_reset
+     - Ring reset while B waits for the end of a tile, then a ring reset followed by a frame from the first allowed cycle
+     - That tile and the next under A, busy bit 0 after the reset, the following tile under C
+     - 0.2
+   * - +test=sweep_core
+     - Core reset of 4 cycles at each cycle from 8 before to 56 after the load edge of B, a beat offered from the first cycle after the release
+     - B or reset values, B at the first step and reset values at the last, no B after reset values, busy bit 0 at every load, sampled tiles under B
+     - 0.6
+   * - +test=sweep_ring
+     - Core reset and load of B, ring reset of 4 ring cycles at each ring cycle from 4 before to 10 after the load edge
+     - Reset values at the first step and B at the last, no reset values after B, sampled tiles under B
+     - 0.2
+   * - +test=sweep_both
+     - First reset and every step at the minimum length of both resets, both pins falling together, from 4 ring cycles before to 10 after the load edge
+     - Reset values at the first and last steps, tiles under B, busy bit 0
+     - 0.2
+
+All runs together take about 5 s of wall time. Each tile checked under B
+in the sweeps is a full one-row tile. The other sweep steps read the
+detector state from whether a beat without ``pix_first`` is taken within
+300 cycles.
+
+5 Coverage of the design review
+===============================
+
+The design review rows are covered by the runs below.
+
+.. table:: Design review rows
+
+   ======  =================================================================  ==================================
+   Row     Case                                                               Runs
+   ======  =================================================================  ==================================
+   R1      ``rec_ready`` reaching the output register late                    stalls, core_reset, scenes
+   R2      Last records of a tile waiting for the next tile                   config, stalls, every run
+   R3      Credits too small, ``rec_ready`` low through a flush               workload, stalls, core_reset
+   R4      Lane collisions with irregular beats                               stalls, sweep runs
+   R5      Guard sum off the cell under test                                  scenes
+   R6      Squares of the leaving rows, sum widths                            workload, scenes
+   R7      Whole-tile rate                                                    workload
+   R8      Reset of one side in each phase of a transfer                      sweep_core, sweep_ring, sweep_both,
+                                                                              core_reset, ring_reset
+   R9      Loads during a transfer and right after ring reset                 ring, config, ring_reset
+   ======  =================================================================  ==================================
+
+6 Coverage of the interface cases
+=================================
+
+The cases of the interface document are covered as listed below.
+
+.. table:: Interface cases
+
+   ===============================================  ======================================
+   Case                                             Runs
+   ===============================================  ======================================
+   Beat without ``pix_first`` while idle            stream, sweep runs
+   ``pix_first`` inside a tile                      stream
+   ``pix_first`` and ``pix_last`` on one beat       scenes
+   ``pix_last`` before the last beat of a row       stream
+   Beat during a flush                              every run (flush check)
+   Detector disabled while idle                     stream, core_reset, sweep runs
+   Detector disabled inside a tile                  stream
+   Pixel of value 0                                 scenes, workload
+   ``ring_load`` while a transfer is open           config, ring
+   ``ring_load`` held high for several cycles       ring
+   Load while the detector is idle                  every run
+   Load during a tile                               config, ring_reset, core_reset
+   Ring input before the ring reset releases        ring, ring_reset
+   Core reset alone                                 core_reset, sweep_core
+   Ring reset alone                                 ring_reset, sweep_ring
+   Both resets at their minimum length              sweep_both
+   Transfers just after ``rst_n`` falls             core_reset
+   ===============================================  ======================================
+
+7 Readings of the documents
+===========================
+
+The model and the testbench take the readings below where the documents
+leave room.
+
+- A pixel of value 0 or 1 has log-intensity 102 (LC[0]), as the formula of
+  the specification, section 2.1, gives. Pixels outside the tile, in rows
+  at or beyond *H* and in columns outside the row, count as log-intensity 0.
+  The zero pixels that complete a row are inside the tile.
+- A load is copied whenever no tile is in the solver section
+  (specification, section 3.7), also while a tile is still in its first
+  1,539 beats. A load in that part of a tile therefore applies to that
+  tile.
+- The first ring bit of a frame may be sampled at the third ring edge after
+  ``ring_rst_n`` rises.
+- Beats discarded while idle may be accepted more often than once a frame.
+
+8 Not covered
+=============
+
+The cases below are not exercised by the runs.
+
+- A tile of 4,095 rows without ``pix_last``, which takes about 4.2 million
+  cycles.
+- Scan shift and ``test_mode``, which are held at 0.
+- The time from a load to the copy while idle is not measured against the
+  stated 10 core cycles. The runs allow 10 ring cycles.
