@@ -65,11 +65,13 @@ without ``pix_last`` is ended as if its 524,160th beat carried ``pix_last``.
 2.2 Acceptance
 --------------
 
-``pix_ready`` is high while the intake holding register is empty, the
-detector is enabled or a tile is in progress, no flush is running, and the
-output FIFO has room for every record that can still arrive. The intake
-passes at most one beat to the pipeline every eight cycles, so ``pix_ready``
-is high in at most one cycle of eight while the input is always valid.
+Inside a tile, ``pix_ready`` is high while the intake's holding register
+is free, no flush is running, and the output FIFO has room for every record
+that can still arrive. The intake passes at most one beat to the pipeline
+every eight cycles, so inside a tile ``pix_ready`` is high in at most one
+cycle of eight while the input is always valid. While idle and enabled, the
+intake accepts a beat every second cycle and discards it unless it carries
+``pix_first``.
 
 2.3 Outcomes at the pixel port
 ------------------------------
@@ -85,13 +87,13 @@ follow the tile format.
    Beat without ``pix_first`` while idle   Accepted and discarded.
    ``pix_first`` inside a tile             Ignored. The beat is an ordinary beat of the current tile.
    ``pix_first`` and ``pix_last`` on one   A tile of one row. The beat is column 0 to 3, and the row is
-   beat                                    completed with zero pixels.
-   ``pix_last`` before a row's last beat   The row is completed with zero pixels, which give records as
-                                           received pixels do. The tile holds that row.
+   beat                                    completed with pixels of value 0.
+   ``pix_last`` before a row's last beat   The row is completed with pixels of value 0, which give records
+                                           as received pixels do. The tile holds that row.
    Beat during a flush                     Not accepted. ``pix_ready`` is low until the flush ends.
    Detector disabled while idle            No tile starts. ``pix_ready`` is low.
    Detector disabled inside a tile         The tile and its flush finish. No new tile starts.
-   Pixel of value 0                        Taken as 1, so its log-intensity is 0.
+   Pixel of value 0                        Taken as 1. Its log-intensity is LC[0] = 102, as for 1.
    ======================================  ==============================================================
 
 3 Record stream
@@ -176,8 +178,10 @@ after the tile's last record has left the threshold unit.
    ===========================================  ===================================================
    ``ring_load`` while a transfer is open       Ignored. The busy bit reads 1.
    ``ring_load`` held high for several cycles   Each cycle is a separate load request.
-   Load while the detector is idle              Copied within about 10 core cycles.
-   Load during a tile                           Copied after the tile's last record.
+   Load while no tile is in the solver section  Copied 2 to 3 core cycles after the request
+                                                rises, 8 to 9 core cycles after the load edge.
+   Load while a tile is in the solver section   Copied in the cycle after the tile's last record
+                                                leaves the threshold unit.
    Ring input before the ring reset releases    Ignored (see section 5).
    ===========================================  ===================================================
 
@@ -197,8 +201,8 @@ pipeline and handshake of the domain.
    ================  ==================================  ==================================
    Reset             Minimum low time                    Ready after release
    ================  ==================================  ==================================
-   ``rst_n``         4 cycles of ``clk``                 ``pix_ready`` may rise 3 cycles after
-   ``ring_rst_n``    4 cycles of ``ring_clk``            first ``ring_din`` bit 3 cycles after
+   ``rst_n``         4 cycles of ``clk``                 ``pix_ready`` low through the 2nd edge
+   ``ring_rst_n``    4 cycles of ``ring_clk``            first frame bit at the 3rd edge
    ================  ==================================  ==================================
 
 A core reset alone:
@@ -217,6 +221,13 @@ A ring reset alone:
   handshake;
 - leaves the update registers and the core's configuration unchanged;
 - ends an open transfer. If the core has not yet copied, it does not copy.
+
+Ring input sampled at the first two ``ring_clk`` edges after ``ring_rst_n``
+rises is ignored, and ``ring_dout`` reads 0 until the chain has been
+refilled. When both resets are low together, the core's configuration
+returns to its reset values. A load taken before the ring reset acts keeps
+its request up for that reset's synchronizer delay, so the core can still
+copy it once its own reset has ended.
 
 A transfer accepted at either stream port in the two cycles between the fall
 of ``rst_n`` and the assertion of the synchronized reset is a normal

@@ -1,0 +1,274 @@
+// =============================================================================
+// cfar_column_sums.v  Window and guard column sums
+// =============================================================================
+
+module cfar_column_sums (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // Processing beat
+    input  wire        beat_start,
+    input  wire [6:0]  beat_group,
+    input  wire        beat_window_zero,
+    input  wire        beat_guard_zero,
+    input  wire        beat_guard_active,
+
+    // Line store read data and entering row
+    input  wire [63:0] store_data,
+    input  wire [15:0] add_log,
+    input  wire [24:0] add_square,
+
+    // Updated sums, cycles 9 + 2j and 10 + 2j after the issue
+    output reg  [20:0] window_sum1,
+    output reg  [29:0] window_sum2,
+    output reg  [19:0] guard_sum1,
+    output reg  [28:0] guard_sum2
+);
+
+    function [24:0] square;
+        input [15:0] value;
+        reg   [31:0] product;
+        reg   [31:0] rounded;
+        begin
+            product = value * value;
+            rounded = product + 32'd64;
+            square = rounded[31:7];
+        end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Beat timing
+    // -------------------------------------------------------------------------
+
+    reg [11:1] start_delay;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_delay <= 11'd0;
+        end else begin
+            start_delay <= {start_delay[10:1], beat_start};
+        end
+    end
+
+    // Column j is read in cycle 6 + 2j and written back in cycle 9 + 2j
+    wire       launch = start_delay[5] | start_delay[7] | start_delay[9] | start_delay[11];
+    wire [1:0] launch_column = {start_delay[9] | start_delay[11], start_delay[7] | start_delay[11]};
+
+    // -------------------------------------------------------------------------
+    // Rows read back
+    // -------------------------------------------------------------------------
+
+    // Column 3 of the leaving row is needed after the next beat has replaced
+    // the word, so it is kept apart.
+    reg [63:0] window_leaving;
+    reg [15:0] window_leaving_last;
+    reg [63:0] guard_entering;
+    reg [63:0] guard_leaving;
+
+    always @(posedge clk) begin
+        if (start_delay[3]) begin
+            window_leaving <= store_data;
+        end
+        if (start_delay[4]) begin
+            guard_entering <= store_data;
+        end
+        if (start_delay[5]) begin
+            guard_leaving <= store_data;
+            window_leaving_last <= window_leaving[63:48];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Beat copy
+    // -------------------------------------------------------------------------
+
+    reg [6:0] group;
+    reg       window_zero;
+    reg       guard_zero;
+    reg       guard_active;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            guard_active <= 1'b0;
+        end else if (start_delay[4]) begin
+            guard_active <= beat_guard_active;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_delay[4]) begin
+            group <= beat_group;
+            window_zero <= beat_window_zero;
+            guard_zero <= beat_guard_zero;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Column pipeline
+    // -------------------------------------------------------------------------
+
+    // Stage 0 read and square, 1 difference, 2 sum and write-back set-up
+    reg       read_valid;
+    reg       read_guard;
+    reg [1:0] read_column;
+    reg [8:0] read_address;
+    reg       read_window_zero;
+    reg       read_guard_zero;
+
+    reg       difference_valid;
+    reg       difference_guard;
+    reg [8:0] difference_address;
+    reg       difference_window_zero;
+    reg       difference_guard_zero;
+
+    reg       sum_valid;
+    reg       sum_guard;
+    reg [8:0] sum_address;
+    reg       sum_window_zero;
+    reg       sum_guard_zero;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+            read_guard <= 1'b0;
+            difference_valid <= 1'b0;
+            difference_guard <= 1'b0;
+            sum_valid <= 1'b0;
+            sum_guard <= 1'b0;
+        end else begin
+            read_valid <= launch;
+            read_guard <= launch & guard_active;
+            difference_valid <= read_valid;
+            difference_guard <= read_guard;
+            sum_valid <= difference_valid;
+            sum_guard <= difference_guard;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_column <= launch_column;
+        read_address <= {group, launch_column};
+        read_window_zero <= window_zero;
+        read_guard_zero <= guard_zero;
+        difference_address <= read_address;
+        difference_window_zero <= read_window_zero;
+        difference_guard_zero <= read_guard_zero;
+        sum_address <= difference_address;
+        sum_window_zero <= difference_window_zero;
+        sum_guard_zero <= difference_guard_zero;
+    end
+
+    // -------------------------------------------------------------------------
+    // Squares of the rows read back
+    // -------------------------------------------------------------------------
+
+    wire [15:0] window_leaving_log = (read_column == 2'd3) ? window_leaving_last : window_leaving[16 * read_column +: 16];
+    wire [15:0] guard_entering_log = guard_entering[16 * read_column +: 16];
+    wire [15:0] guard_leaving_log = guard_leaving[16 * read_column +: 16];
+
+    reg [15:0] window_sub_log;
+    reg [24:0] window_sub_square;
+    reg [15:0] guard_add_log;
+    reg [24:0] guard_add_square;
+    reg [15:0] guard_sub_log;
+    reg [24:0] guard_sub_square;
+
+    always @(posedge clk) begin
+        window_sub_log <= window_leaving_log;
+        window_sub_square <= square(window_leaving_log);
+        guard_add_log <= guard_entering_log;
+        guard_add_square <= square(guard_entering_log);
+        guard_sub_log <= guard_leaving_log;
+        guard_sub_square <= square(guard_leaving_log);
+    end
+
+    // -------------------------------------------------------------------------
+    // Differences
+    // -------------------------------------------------------------------------
+
+    reg [16:0] window_delta1;
+    reg [25:0] window_delta2;
+    reg [16:0] guard_delta1;
+    reg [25:0] guard_delta2;
+
+    always @(posedge clk) begin
+        window_delta1 <= {1'b0, add_log} - {1'b0, window_sub_log};
+        window_delta2 <= {1'b0, add_square} - {1'b0, window_sub_square};
+        guard_delta1 <= {1'b0, guard_add_log} - {1'b0, guard_sub_log};
+        guard_delta2 <= {1'b0, guard_add_square} - {1'b0, guard_sub_square};
+    end
+
+    // -------------------------------------------------------------------------
+    // Sums
+    // -------------------------------------------------------------------------
+
+    wire [63:0] window_old;
+    wire [63:0] guard_old;
+
+    // Processing row 0 of a tile takes the old sum as zero, so nothing is
+    // cleared between tiles.
+    wire [20:0] window_base1 = sum_window_zero ? 21'd0 : window_old[20:0];
+    wire [29:0] window_base2 = sum_window_zero ? 30'd0 : window_old[61:32];
+    wire [19:0] guard_base1 = sum_guard_zero ? 20'd0 : guard_old[19:0];
+    wire [28:0] guard_base2 = sum_guard_zero ? 29'd0 : guard_old[60:32];
+
+    always @(posedge clk) begin
+        if (sum_valid) begin
+            window_sum1 <= window_base1 + {{4{window_delta1[16]}}, window_delta1};
+            window_sum2 <= window_base2 + {{4{window_delta2[25]}}, window_delta2};
+            guard_sum1 <= guard_base1 + {{3{guard_delta1[16]}}, guard_delta1};
+            guard_sum2 <= guard_base2 + {{3{guard_delta2[25]}}, guard_delta2};
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Memories
+    // -------------------------------------------------------------------------
+
+    // Reads are on even cycles of the beat and write-backs on odd ones, so
+    // one registered port per memory serves both.
+    reg       window_enable;
+    reg       window_write;
+    reg [8:0] window_address;
+    reg       guard_enable;
+    reg       guard_write;
+    reg [8:0] guard_address;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_enable <= 1'b0;
+            window_write <= 1'b0;
+            guard_enable <= 1'b0;
+            guard_write <= 1'b0;
+        end else begin
+            window_enable <= launch | sum_valid;
+            window_write <= sum_valid;
+            guard_enable <= (launch & guard_active) | sum_guard;
+            guard_write <= sum_guard;
+        end
+    end
+
+    always @(posedge clk) begin
+        window_address <= sum_valid ? sum_address : {group, launch_column};
+        guard_address <= sum_guard ? (sum_address - 9'd8) : ({group, launch_column} - 9'd8);
+    end
+
+    cfar_sram_512x64 u_window_sums (
+        .clk        (clk),
+        .enable     (window_enable),
+        .write      (window_write),
+        .address    (window_address),
+        .write_data ({2'd0, window_sum2, 11'd0, window_sum1}),
+        .read_data  (window_old)
+    );
+
+    cfar_sram_512x64 u_guard_sums (
+        .clk        (clk),
+        .enable     (guard_enable),
+        .write      (guard_write),
+        .address    (guard_address),
+        .write_data ({3'd0, guard_sum2, 12'd0, guard_sum1}),
+        .read_data  (guard_old)
+    );
+
+endmodule

@@ -1,0 +1,42 @@
+// =============================================================================
+// cfar_sram_512x64.v  512x64 single-port memory, SG13G2 macro
+// =============================================================================
+
+module cfar_sram_512x64 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [8:0]  address,
+    input  wire [63:0] write_data,
+    output reg  [63:0] read_data
+);
+
+    wire [63:0] macro_data;
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_data),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    // Read data register. Nothing is placed in front of it, because the
+    // access takes most of the period.
+    always @(posedge clk) begin
+        read_data <= macro_data;
+    end
+
+endmodule
