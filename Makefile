@@ -6,6 +6,7 @@
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/eqcheck.mk
 
 # =============================================================================
 # Checks

@@ -120,7 +120,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # =============================================================================
 
 # The four-phase request passes the core's two-flip-flop synchronizer. It is
-# bounded to one core period so that the held bits below have a known lead.
+# bounded to one core period, so that a load is copied within the time that
+# the interface states.
 set_max_delay -ignore_clock_latency $core_period \
     -from [get_cells u_ring.config_request*] -to [get_cells u_config.u_request_sync.first_stage*]
 # The synchronizer resolves the request's timing, so there is no hold to keep.
