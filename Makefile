@@ -21,3 +21,18 @@ floorplan-check: place
 	  --floorplan $(LAYOUT_RESULTS)/2_1_floorplan.def \
 	  --placed $(LAYOUT_RESULTS)/3_place.def \
 	  $(addprefix --lef ,$(LAYOUT_LEFS))
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+SIGNOFF_CONFIG := signoff/lublin_cfar.toml
+
+.PHONY: ci ci-function ci-early
+ci: ci-function floorplan-check eqcheck-layout ci-early check-shared-rtl
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def -j 4

@@ -1,0 +1,90 @@
+=========================================
+Lublin-CFAR design review
+=========================================
+
+:Level: ``lublin_cfar``
+
+1 Result
+========
+
+The architecture plan was reviewed before design work by reviewers who had
+no part in it and read only the requirements and the plan. Each finding
+below comes with the case that fails, and the plan was fixed before the
+RTL was written. A second review of the plan and the requirements gave
+rows S1 to S3, which were settled in the specification and the RTL. Run
+names are the testbench runs of the verification plan, section 4.
+
+.. list-table:: Findings of the design review
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rec_ready`` through a pin flip-flop reaches the output register one edge late, so a record is lost or sent twice
+     - high
+     - ``rec_ready`` drives the output register's load enable directly
+     - stalls, core_reset, scenes
+   * - R2
+     - Twelve flush rows leave the last twelve records of a tile waiting for the next tile
+     - high
+     - Flush of 12 rows and 3 beats (1,539 beats). The configuration stays locked until the tile's last record has left
+     - config, stalls (last tile with nothing after it)
+   * - R3
+     - Credits sized from the window unit throttle an always-ready output, and flush beats overflow the FIFO when ``rec_ready`` is low
+     - high
+     - FIFO depth from the whole loop (*P* = 51, *D* = 36). Flush beats pass the same credit check
+     - workload (2,000 cycles per 1,000 records), stalls, core_reset
+   * - R4
+     - Lanes collide when entries are not 8 *k* cycles apart
+     - high
+     - Slot *s* always belongs to lane *s* mod 4, L = 7, four lanes
+     - stalls, sweep runs, assertion on the lane entry mux
+   * - R5
+     - Guard sum eight columns off the cell under test
+     - medium
+     - Guard update two beats behind the window update
+     - scenes (bright target in the guard ring)
+   * - R6
+     - Squares of the leaving rows are formed nowhere, and 25 squares of 32 bits overflow 30 bits
+     - medium
+     - Squarers in the column-sum unit, squares rounded to 25 bits
+     - workload (100-row tile), scenes
+   * - R7
+     - Flush rows cost 47 cycles per 1,000 records at *H* = 512
+     - medium
+     - The rate inside a tile is the goal, and the whole-tile rate is stated in the specification, section 3.9
+     - workload (``tile_cycles_per_kpixel``)
+   * - R8
+     - A toggle handshake creates or hides a request when one side is reset
+     - medium
+     - Four-phase handshake, idle at reset on both sides
+     - sweep_core, sweep_ring, sweep_both, core_reset, ring_reset
+   * - R9
+     - Ring bits before the reset synchronizer releases are lost, and a second load overwrites held data
+     - medium
+     - Ring input ignored until release. A load during an open transfer is ignored and reports a busy bit
+     - ring, config, ring_reset
+   * - R10
+     - The block is held to the whole 2.5% drop that it shares with the chip grid
+     - medium
+     - None. 2.5% per rail is the block's limit, fed where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+     - sign-off ir check with the feed points of the integration notes
+   * - S1
+     - A configuration copied after the next tile's first cells entered the lanes mixes two looks values in one tile
+     - high
+     - The lock starts when the first cell of a tile enters the cumulant unit
+     - config (load swept from 132 cycles before to 6 after the first record)
+   * - S2
+     - The LANES rule picks three lanes, which miss the locked rate and leave every fourth pixel without a lane
+     - high
+     - Four lanes fixed. The solver refuses any other value, and size is held by the cell ceiling of the limits
+     - workload (2,000 cycles per 1,000 records)
+   * - S3
+     - Asynchronous assertion of the core reset changes outputs inside the stream switch's window
+     - medium
+     - Both edges of each reset are synchronized to its clock, with the scan bypass kept
+     - core_reset (transfers at the two edges after ``rst_n`` falls)
