@@ -58,12 +58,11 @@ module cfar_column_sums (
     // Rows read back
     // -------------------------------------------------------------------------
 
-    // Column 3 of the leaving row is needed after the next beat has replaced
-    // the word, so it is kept apart.
+    // The guard's leaving row arrives as its column 0 is taken. That column
+    // comes straight from the line store, and only columns 1 to 3 are kept.
     reg [63:0] window_leaving;
-    reg [15:0] window_leaving_last;
     reg [63:0] guard_entering;
-    reg [63:0] guard_leaving;
+    reg [47:0] guard_leaving;
 
     always @(posedge clk) begin
         if (start_delay[3]) begin
@@ -73,8 +72,7 @@ module cfar_column_sums (
             guard_entering <= store_data;
         end
         if (start_delay[5]) begin
-            guard_leaving <= store_data;
-            window_leaving_last <= window_leaving[63:48];
+            guard_leaving <= store_data[63:16];
         end
     end
 
@@ -108,24 +106,26 @@ module cfar_column_sums (
     // -------------------------------------------------------------------------
 
     // Stage 0 read and square, 1 difference, 2 sum and write-back set-up
-    reg       read_valid;
-    reg       read_guard;
-    reg [1:0] read_column;
-    reg [8:0] read_address;
-    reg       read_window_zero;
-    reg       read_guard_zero;
+    reg        read_valid;
+    reg        read_guard;
+    reg [8:0]  read_address;
+    reg        read_window_zero;
+    reg        read_guard_zero;
+    reg [15:0] read_window_leaving;
+    reg [15:0] read_guard_entering;
+    reg [15:0] read_guard_leaving;
 
-    reg       difference_valid;
-    reg       difference_guard;
-    reg [8:0] difference_address;
-    reg       difference_window_zero;
-    reg       difference_guard_zero;
+    reg        difference_valid;
+    reg        difference_guard;
+    reg [8:0]  difference_address;
+    reg        difference_window_zero;
+    reg        difference_guard_zero;
 
-    reg       sum_valid;
-    reg       sum_guard;
-    reg [8:0] sum_address;
-    reg       sum_window_zero;
-    reg       sum_guard_zero;
+    reg        sum_valid;
+    reg        sum_guard;
+    reg [8:0]  sum_address;
+    reg        sum_window_zero;
+    reg        sum_guard_zero;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -146,7 +146,6 @@ module cfar_column_sums (
     end
 
     always @(posedge clk) begin
-        read_column <= launch_column;
         read_address <= {group, launch_column};
         read_window_zero <= window_zero;
         read_guard_zero <= guard_zero;
@@ -158,28 +157,43 @@ module cfar_column_sums (
         sum_guard_zero <= difference_guard_zero;
     end
 
+    reg [15:0] guard_leaving_column;
+
+    always @(*) begin
+        case (launch_column)
+            2'd0:    guard_leaving_column = store_data[15:0];
+            2'd1:    guard_leaving_column = guard_leaving[15:0];
+            2'd2:    guard_leaving_column = guard_leaving[31:16];
+            default: guard_leaving_column = guard_leaving[47:32];
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (launch) begin
+            read_window_leaving <= window_leaving[16 * launch_column +: 16];
+            read_guard_entering <= guard_entering[16 * launch_column +: 16];
+            read_guard_leaving <= guard_leaving_column;
+        end
+    end
+
     // -------------------------------------------------------------------------
     // Squares of the rows read back
     // -------------------------------------------------------------------------
 
-    wire [15:0] window_leaving_log = (read_column == 2'd3) ? window_leaving_last : window_leaving[16 * read_column +: 16];
-    wire [15:0] guard_entering_log = guard_entering[16 * read_column +: 16];
-    wire [15:0] guard_leaving_log = guard_leaving[16 * read_column +: 16];
-
-    reg [15:0] window_sub_log;
-    reg [24:0] window_sub_square;
-    reg [15:0] guard_add_log;
-    reg [24:0] guard_add_square;
-    reg [15:0] guard_sub_log;
-    reg [24:0] guard_sub_square;
+    reg [15:0] window_out_log;
+    reg [24:0] window_out_square;
+    reg [15:0] guard_in_log;
+    reg [24:0] guard_in_square;
+    reg [15:0] guard_out_log;
+    reg [24:0] guard_out_square;
 
     always @(posedge clk) begin
-        window_sub_log <= window_leaving_log;
-        window_sub_square <= square(window_leaving_log);
-        guard_add_log <= guard_entering_log;
-        guard_add_square <= square(guard_entering_log);
-        guard_sub_log <= guard_leaving_log;
-        guard_sub_square <= square(guard_leaving_log);
+        window_out_log <= read_window_leaving;
+        window_out_square <= square(read_window_leaving);
+        guard_in_log <= read_guard_entering;
+        guard_in_square <= square(read_guard_entering);
+        guard_out_log <= read_guard_leaving;
+        guard_out_square <= square(read_guard_leaving);
     end
 
     // -------------------------------------------------------------------------
@@ -192,10 +206,10 @@ module cfar_column_sums (
     reg [25:0] guard_delta2;
 
     always @(posedge clk) begin
-        window_delta1 <= {1'b0, add_log} - {1'b0, window_sub_log};
-        window_delta2 <= {1'b0, add_square} - {1'b0, window_sub_square};
-        guard_delta1 <= {1'b0, guard_add_log} - {1'b0, guard_sub_log};
-        guard_delta2 <= {1'b0, guard_add_square} - {1'b0, guard_sub_square};
+        window_delta1 <= {1'b0, add_log} - {1'b0, window_out_log};
+        window_delta2 <= {1'b0, add_square} - {1'b0, window_out_square};
+        guard_delta1 <= {1'b0, guard_in_log} - {1'b0, guard_out_log};
+        guard_delta2 <= {1'b0, guard_in_square} - {1'b0, guard_out_square};
     end
 
     // -------------------------------------------------------------------------
@@ -205,8 +219,8 @@ module cfar_column_sums (
     wire [63:0] window_old;
     wire [63:0] guard_old;
 
-    // Processing row 0 of a tile takes the old sum as zero, so nothing is
-    // cleared between tiles.
+    // In processing row 0 of a tile the old sum is taken as zero, which
+    // spares clearing the memories between tiles.
     wire [20:0] window_base1 = sum_window_zero ? 21'd0 : window_old[20:0];
     wire [29:0] window_base2 = sum_window_zero ? 30'd0 : window_old[61:32];
     wire [19:0] guard_base1 = sum_guard_zero ? 20'd0 : guard_old[19:0];
@@ -225,7 +239,7 @@ module cfar_column_sums (
     // Memories
     // -------------------------------------------------------------------------
 
-    // Reads are on even cycles of the beat and write-backs on odd ones, so
+    // Reads fall on even cycles of the beat and write-backs on odd ones, and
     // one registered port per memory serves both.
     reg       window_enable;
     reg       window_write;

@@ -36,7 +36,7 @@ module cfar_front (
 
     wire [2:0]  frame_phase;
     wire        beat_start;
-    wire [4:0]  beat_row;
+    wire [4:0]  beat_row_mod;
     wire [6:0]  beat_group;
     wire        beat_window_zero;
     wire        beat_guard_zero;
@@ -74,7 +74,7 @@ module cfar_front (
         .res_valid           (res_valid),
         .frame_phase         (frame_phase),
         .beat_start          (beat_start),
-        .beat_row            (beat_row),
+        .beat_row_mod        (beat_row_mod),
         .beat_group          (beat_group),
         .beat_window_zero    (beat_window_zero),
         .beat_guard_zero     (beat_guard_zero),
@@ -95,7 +95,7 @@ module cfar_front (
         .clk                 (clk),
         .rst_n               (rst_n),
         .beat_start          (beat_start),
-        .beat_row            (beat_row),
+        .beat_row_mod        (beat_row_mod),
         .beat_group          (beat_group),
         .beat_sub_read       (beat_sub_read),
         .beat_guard_add_read (beat_guard_add_read),

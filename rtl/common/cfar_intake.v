@@ -23,7 +23,7 @@ module cfar_intake (
 
     // Processing beat, held from the issue until the next issue
     output reg         beat_start,
-    output reg  [4:0]  beat_row,
+    output reg  [4:0]  beat_row_mod,
     output reg  [6:0]  beat_group,
     output reg         beat_window_zero,
     output reg         beat_guard_zero,
@@ -57,13 +57,15 @@ module cfar_intake (
     // Arithmetic
     // -------------------------------------------------------------------------
 
-    function [15:0] log_intensity;
+    // Log-intensity is formed in two steps, before the holding register and
+    // at the issue, to keep each within the period. The first gives the
+    // exponent and the twelve fraction bits below the leading one, and the
+    // second adds the log correction and saturates.
+    function [15:0] normalize;
         input [15:0] pixel;
         reg   [15:0] value;
         reg   [3:0]  exponent;
-        reg   [15:0] normalized;
-        reg   [8:0]  correction;
-        reg   [16:0] total;
+        reg   [15:0] shifted;
         integer      i;
         begin
             value = (pixel == 16'd0) ? 16'd1 : pixel;
@@ -73,8 +75,17 @@ module cfar_intake (
                     exponent = i[3:0];
                 end
             end
-            normalized = value << (4'd15 - exponent);
-            case (normalized[14:12])
+            shifted = value << (4'd15 - exponent);
+            normalize = {exponent, shifted[14:3]};
+        end
+    endfunction
+
+    function [15:0] log_intensity;
+        input [15:0] normalized;
+        reg   [8:0]  correction;
+        reg   [16:0] total;
+        begin
+            case (normalized[11:9])
                 3'd0:    correction = 9'd102;
                 3'd1:    correction = 9'd248;
                 3'd2:    correction = 9'd327;
@@ -84,7 +95,7 @@ module cfar_intake (
                 3'd6:    correction = 9'd186;
                 default: correction = 9'd68;
             endcase
-            total = {1'b0, exponent, normalized[14:3]} + {8'd0, correction};
+            total = {1'b0, normalized} + {8'd0, correction};
             log_intensity = total[16] ? 16'hFFFF : total[15:0];
         end
     endfunction
@@ -156,7 +167,7 @@ module cfar_intake (
     reg [3:0]  flush_row;
     reg        hold_full;
     reg        hold_last;
-    reg [63:0] hold_data;
+    reg [63:0] hold_normalized;
     reg        credit_ok;
 
     wire receiving = (state == STATE_IDLE) | (state == STATE_RECEIVE);
@@ -245,11 +256,17 @@ module cfar_intake (
         end
     end
 
-    always @(posedge clk) begin
-        if (hold_load) begin
-            hold_data <= pin_data;
+    genvar pixel;
+
+    generate
+        for (pixel = 0; pixel < 4; pixel = pixel + 1) begin : gen_normalize
+            always @(posedge clk) begin
+                if (hold_load) begin
+                    hold_normalized[16 * pixel +: 16] <= normalize(pin_data[16 * pixel +: 16]);
+                end
+            end
         end
-    end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Credits
@@ -260,8 +277,9 @@ module cfar_intake (
     wire       cells_next = (row > 13'd12) | ((row == 13'd12) & (group >= 7'd3));
     wire [6:0] issued_records = (issue & cells_next) ? 7'd4 : 7'd0;
 
-    // The check is one cycle old when a beat issues. Records written in the
-    // meantime lower both terms alike and reads only add room, so it is safe.
+    // The check is one cycle old when a beat issues. This is safe because
+    // records written in the meantime lower both terms alike and reads only
+    // add room.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             outstanding <= 7'd0;
@@ -299,19 +317,14 @@ module cfar_intake (
     wire cut_row_low = (row < 13'd24) | ((row == 13'd24) & (group < 7'd3));
     wire cut_row_high = flushing & ((group >= 7'd3) | (flush_row != 4'd0));
 
-    reg [63:0] logs_next;
-    integer    pixel;
+    // Received pixels, zero pixels to complete a row, or nothing in a flush
+    wire [63:0] logs_next;
 
-    always @(*) begin
-        for (pixel = 0; pixel < 4; pixel = pixel + 1) begin
-            case (state)
-                STATE_IDLE,
-                STATE_RECEIVE:  logs_next[16 * pixel +: 16] = log_intensity(hold_data[16 * pixel +: 16]);
-                STATE_COMPLETE: logs_next[16 * pixel +: 16] = LOG_OF_ZERO;
-                default:        logs_next[16 * pixel +: 16] = 16'd0;
-            endcase
+    generate
+        for (pixel = 0; pixel < 4; pixel = pixel + 1) begin : gen_log
+            assign logs_next[16 * pixel +: 16] = receiving ? log_intensity(hold_normalized[16 * pixel +: 16]) : (flushing ? 16'd0 : LOG_OF_ZERO);
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -339,7 +352,7 @@ module cfar_intake (
 
     always @(posedge clk) begin
         if (issue) begin
-            beat_row <= row_mod;
+            beat_row_mod <= row_mod;
             beat_group <= group;
             beat_window_zero <= (row == 13'd0);
             beat_guard_zero <= ((row == 13'd0) & ~early_group) | ((row == 13'd1) & early_group);
@@ -353,9 +366,11 @@ module cfar_intake (
     // -------------------------------------------------------------------------
 
     // The column sums take column j of the row in cycle 7 + 2j after the
-    // issue, which outlasts beat_logs, so the beat is copied once more.
+    // issue. Columns 2 and 3 are wanted after beat_logs has moved on to the
+    // next beat and are copied once more.
     reg [12:1] start_delay;
-    reg [63:0] add_logs;
+    reg [31:0] add_upper;
+    reg [15:0] add_operand;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -367,24 +382,23 @@ module cfar_intake (
 
     always @(posedge clk) begin
         if (start_delay[5]) begin
-            add_logs <= beat_logs;
+            add_upper <= beat_logs[63:32];
+            add_operand <= beat_logs[15:0];
+        end
+        if (start_delay[7]) begin
+            add_operand <= beat_logs[31:16];
+        end
+        if (start_delay[9]) begin
+            add_operand <= add_upper[15:0];
+        end
+        if (start_delay[11]) begin
+            add_operand <= add_upper[31:16];
         end
     end
 
-    reg [15:0] add_select;
-
-    always @(*) begin
-        case ({start_delay[8], start_delay[10], start_delay[12]})
-            3'b100:  add_select = add_logs[31:16];
-            3'b010:  add_select = add_logs[47:32];
-            3'b001:  add_select = add_logs[63:48];
-            default: add_select = add_logs[15:0];
-        endcase
-    end
-
     always @(posedge clk) begin
-        add_log <= add_select;
-        add_square <= square(add_select);
+        add_log <= add_operand;
+        add_square <= square(add_operand);
     end
 
 endmodule

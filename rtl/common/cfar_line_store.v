@@ -8,7 +8,7 @@ module cfar_line_store (
 
     // Processing beat
     input  wire        beat_start,
-    input  wire [4:0]  beat_row,
+    input  wire [4:0]  beat_row_mod,
     input  wire [6:0]  beat_group,
     input  wire        beat_sub_read,
     input  wire        beat_guard_add_read,
@@ -42,6 +42,8 @@ module cfar_line_store (
         end
     end
 
+    // Rows are offsets modulo 28 from row r, one less where the group
+    // reaches back into the row before
     wire guard_borrow = (beat_group < 7'd2);
     wire cut_borrow = (beat_group < 7'd3);
 
@@ -77,7 +79,7 @@ module cfar_line_store (
     end
 
     // Row modulo 28 and its bank
-    wire [5:0] row_sum = {1'b0, beat_row} + row_offset;
+    wire [5:0] row_sum = {1'b0, beat_row_mod} + row_offset;
     wire [5:0] row_wrapped = (row_sum >= 6'd28) ? row_sum - 6'd28 : row_sum;
     wire [2:0] access_bank = row_wrapped[4:2];
 

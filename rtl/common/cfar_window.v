@@ -103,7 +103,7 @@ module cfar_window (
     reg [8:0] write_position;
     reg [3:0] write_flags;
     reg       accumulate_valid;
-    reg [8:0] accumulate_position;
+    reg [1:0] accumulate_column;
     reg [3:0] accumulate_flags;
     reg       output_valid;
     reg [1:0] output_column;
@@ -136,8 +136,8 @@ module cfar_window (
     always @(posedge clk) begin
         read_position <= {group, launch_column};
         write_position <= read_position;
-        accumulate_position <= write_position;
-        output_column <= accumulate_position[1:0];
+        accumulate_column <= write_position[1:0];
+        output_column <= accumulate_column;
     end
 
     // -------------------------------------------------------------------------
@@ -145,7 +145,7 @@ module cfar_window (
     // -------------------------------------------------------------------------
 
     // Window column sums wait 25 columns for the trailing edge, at address
-    // column mod 64. A row holds 512 columns, a multiple of 64, so the
+    // column mod 64. A row of 512 columns is a multiple of 64, and the
     // sequence runs on across row ends.
     reg         delay_enable;
     reg         delay_write;
@@ -192,15 +192,30 @@ module cfar_window (
 
     // Beats 0 to 2 of a row carry the last twelve cells of the row before
     // and the first twelve window columns (first four guard columns) of the
-    // new one. The new row is summed apart and taken over at group 3.
-    wire [6:0] position_group = accumulate_position[8:2];
-    wire       first_column = (accumulate_position[1:0] == 2'd0);
-    wire       overlap = (position_group < 7'd3);
-    wire       takeover = (position_group == 7'd3) & first_column;
-    wire       window_out = overlap | (accumulate_position >= 9'd25);
-    wire       guard_in = (position_group != 7'd2);
-    wire       guard_next = (position_group == 7'd2);
-    wire       guard_out = overlap | (accumulate_position >= 9'd17);
+    // new one. The new row is summed apart and taken over at group 3. The
+    // selects are decoded a stage ahead.
+    wire [6:0] write_group = write_position[8:2];
+    wire       write_first_column = (write_position[1:0] == 2'd0);
+
+    reg overlap;
+    reg takeover;
+    reg window_out;
+    reg window_restart;
+    reg guard_in;
+    reg guard_next;
+    reg guard_restart;
+    reg guard_out;
+
+    always @(posedge clk) begin
+        overlap <= (write_group < 7'd3);
+        takeover <= (write_group == 7'd3) & write_first_column;
+        window_out <= (write_group < 7'd3) | (write_position >= 9'd25);
+        window_restart <= (write_group == 7'd0) & write_first_column;
+        guard_in <= (write_group != 7'd2);
+        guard_next <= (write_group == 7'd2);
+        guard_restart <= (write_group == 7'd2) & write_first_column;
+        guard_out <= (write_group < 7'd3) | (write_position >= 9'd17);
+    end
 
     reg [25:0] window1;
     reg [34:0] window2;
@@ -227,12 +242,12 @@ module cfar_window (
             guard1 <= (takeover ? guard_next1 : guard1) + guard_in1 - guard_out1;
             guard2 <= (takeover ? guard_next2 : guard2) + guard_in2 - guard_out2;
             if (overlap) begin
-                window_next1 <= ((position_group == 7'd0) & first_column ? 26'd0 : window_next1) + {5'd0, window_sum1};
-                window_next2 <= ((position_group == 7'd0) & first_column ? 35'd0 : window_next2) + {5'd0, window_sum2};
+                window_next1 <= (window_restart ? 26'd0 : window_next1) + {5'd0, window_sum1};
+                window_next2 <= (window_restart ? 35'd0 : window_next2) + {5'd0, window_sum2};
             end
             if (guard_next) begin
-                guard_next1 <= (first_column ? 23'd0 : guard_next1) + {3'd0, guard_sum1};
-                guard_next2 <= (first_column ? 32'd0 : guard_next2) + {3'd0, guard_sum2};
+                guard_next1 <= (guard_restart ? 23'd0 : guard_next1) + {3'd0, guard_sum1};
+                guard_next2 <= (guard_restart ? 32'd0 : guard_next2) + {3'd0, guard_sum2};
             end
         end
     end
