@@ -65,9 +65,10 @@ without ``pix_last`` is ended as if its 524,160th beat carried ``pix_last``.
 2.2 Acceptance
 --------------
 
-Inside a tile, ``pix_ready`` is high while the intake's holding register
-is free, no flush is running, and the output FIFO has room for every record
-that can still arrive. The intake passes at most one beat to the pipeline
+Inside a tile, ``pix_ready`` is high in every second cycle while the
+intake's holding register is free, no flush is running, and the output FIFO
+has room for every record that can still arrive. It is never high in two
+cycles in a row, because the input is registered at the pin. The intake passes at most one beat to the pipeline
 every eight cycles, so inside a tile ``pix_ready`` is high in at most one
 cycle of eight while the input is always valid. While idle and enabled, the
 intake accepts a beat every second cycle and discards it unless it carries
