@@ -7,6 +7,7 @@
 include tools/synth.mk
 include tools/layout.mk
 include tools/eqcheck.mk
+include tools/sim.mk
 
 # =============================================================================
 # Checks
@@ -21,6 +22,14 @@ floorplan-check: place
 	  --floorplan $(LAYOUT_RESULTS)/2_1_floorplan.def \
 	  --placed $(LAYOUT_RESULTS)/3_place.def \
 	  $(addprefix --lef ,$(LAYOUT_LEFS))
+
+# =============================================================================
+# Pictures
+# =============================================================================
+
+# The routed block, scaled down for the run records
+runs/02_route.png: $(LAYOUT_REPORTS)/6_final.png
+	convert $< -resize 800x -colors 256 PNG8:$@
 
 # =============================================================================
 # Continuous integration

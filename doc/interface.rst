@@ -206,6 +206,11 @@ pipeline and handshake of the domain.
    ``ring_rst_n``    4 cycles of ``ring_clk``            first frame bit at the 3rd edge
    ================  ==================================  ==================================
 
+At power-up both resets must be low, and ``rst_n`` must stay low until
+``ring_rst_n`` has been low for 4 cycles of ``ring_clk``. The ring's
+request flip-flop is unknown until the ring reset acts, and a core that
+left its reset first would copy an unknown configuration.
+
 A core reset alone:
 
 - drops ``pix_ready`` and ``rec_valid`` at the second ``clk`` edge after

@@ -119,9 +119,9 @@ Verilator on the RTL, in seconds of wall time.
      - Checks
      - Time
    * - +test=scenes
-     - Four tiles under A, C, HIGH and B: a bright target in the guard ring of row 12 (25 rows), clutter bands and ships (28 rows), extreme values (4 rows), one beat with ``pix_first`` and ``pix_last``
-     - Every record against the model
-     - 0.5
+     - Five tiles under A, C, HIGH, B and A: a bright target in the guard ring of row 12 (25 rows), clutter bands and ships (28 rows), extreme values (4 rows), one beat with ``pix_first`` and ``pix_last``, targets in columns 9 to 11 and 497 to 499 of the two interior rows (26 rows)
+     - Every record against the model. The targets exceed their thresholds, so their decisions show the edge flag of each column at full rate
+     - 0.6
    * - +test=workload
      - Input always valid and output always ready. A 100-row tile with saturated and zero rows, then two 2-row tiles back to back
      - Every record. ``FIGURE cycles_per_kpixel`` over rows 20 to 27, at most 2,000. Time between the first beats of the short tiles at most (*H* + 12) x 1,024 + 24 cycles, plus 7 because a beat is accepted up to 8 cycles before it issues. ``FIGURE tile_cycles_per_kpixel`` over both short tiles
@@ -244,6 +244,172 @@ The cases below are not exercised by the runs.
 
 - A tile of 4,095 rows without ``pix_last``, which takes about 4.2 million
   cycles.
-- Scan shift and ``test_mode``, which are held at 0.
+- Scan shift and ``test_mode``, which are held at 0. The chains are shifted
+  by the scan shift simulation of section 9.3 instead.
 - The time from a load to the copy while idle is not measured against the
   stated 10 core cycles. The runs allow 10 ring cycles.
+
+9 Simulations of netlists and resets
+====================================
+
+Three scripts run short simulations beside the testbench. They run the
+simulator in four states, from unknown register and memory contents, with
+the kit's cell and memory models and without timing. Their command lines
+are in the simulator's make include in ``tools/``. Each run writes its log
+and exit status under ``build/verif/``, and a script passes only when the
+exit status is 0, the run's pass line is printed and no line begins with
+``ERROR``.
+
+9.1 Known outputs after reset
+-----------------------------
+
+``scripts/reset_sim.sh [--rtl DIR] [+PLUSARG ...] [NETLIST]`` runs the
+testbench ``reset_xcheck_tb`` (``tb/reset_xcheck_tb.sv``) on the RTL of
+``design.json`` and on a netlist, by default the synthesized
+``build/synth/lublin_cfar.v``. A missing netlist fails. ``--rtl`` puts
+another folder in place of ``rtl/``, and plusargs go to the testbench.
+
+The core outputs ``pix_ready``, ``rec_valid``, ``rec_first``, ``rec_last``
+and ``scan_out[7:0]`` are judged at every falling ``clk`` edge from the
+second rising edge at which ``rst_n`` is low. ``ring_dout`` and
+``scan_out[8]`` are judged at every falling ``ring_clk`` edge from the
+second rising edge at which ``ring_rst_n`` is low. An unknown or
+high-impedance bit is an error, and the run ends at the twentieth error,
+because a netlist run slows down badly once unknown values spread. The
+testbench drives the steps below.
+
+.. table:: Steps of the reset simulation
+
+   ==========================  =====================================================================
+   Step                        Drives
+   ==========================  =====================================================================
+   Power-up                    Both pins low from time 0. ``rst_n`` rises after 4 ``clk`` cycles
+                               (``+core_low=N`` sets another count), ``ring_rst_n`` after 4 ring
+                               cycles
+   Idle                        200 cycles
+   Traffic                     Frame A and its load, then a one-row tile of random pixels. Records
+                               are taken whenever offered
+   Core reset alone            4 cycles, after 200 records of the tile
+   Ring reset alone            4 ring cycles, in the middle of a frame
+   ==========================  =====================================================================
+
+9.2 Record traces of the two builds
+-----------------------------------
+
+The make target ``compare-traces`` runs one testbench run with ``+trace``
+on the sky130 synthesized netlist (``make synth-sky130``) and on an SG13G2
+netlist, and compares the two traces with ``scripts/compare_traces.py``. Its
+settings are listed below.
+
+.. table:: Trace comparison settings
+
+   =================  ================================  ===============================================
+   Variable           Default                           Use
+   =================  ================================  ===============================================
+   ``TRACE_NETLIST``  ``build/synth/lublin_cfar.v``     SG13G2 netlist, the routed one once it exists
+   ``TRACE_RUN``      ``scenes``                        Testbench run
+   ``SIM_SEED``       1                                 Seed of both runs
+   =================  ================================  ===============================================
+
+The scenes run is the shorter of the two runs whose tiles have 25 rows or
+more, so its records include cells whose window lies wholly inside the
+tile. The sky130 SRAM model prints every access unless its ``VERBOSE``
+parameter is 0, so a copy under ``build/verif/models/`` is edited for the
+run.
+
+The comparison fails on a missing or nonzero exit status, a missing
+``BENCH PASS``, any ``BENCH FAIL`` or ``ERROR`` line, an empty trace, a
+trace whose length differs from the testbench's count of checked records
+or whose last record is not the last of a tile, and on any record that
+differs. It prints the first ten differences with their tile and position.
+
+9.3 Scan shift
+--------------
+
+``scripts/scan_shift_sim.sh [NETLIST [CHAIN_REPORT]]`` runs the testbench
+``scan_shift_tb`` (``tb/scan_shift_tb.sv``) on a stitched netlist. By
+default the netlist is written by the router from the placed database
+(``build/verif/scan/3_place.v``), and the report is the stitch's own
+``scan_chains.rpt`` in the flow's reports. The report must list chains 0 to
+8, and their lengths are passed to the testbench.
+
+With ``scan_en`` and ``test_mode`` at 1 and both reset pins high, both
+clocks run at the shift period of 40 ns. Chains 0 to 7 shift on ``clk`` and
+chain 8 on ``ring_clk``, all side by side. Each chain is first filled with
+zeros for the longest length plus 16 shifts. A pattern of the longest length
+plus 256 bits follows, a one and then random bits. At shift *k* of the
+pattern, ``scan_out`` must be 0 for *k* below the chain's length *L* and
+bit *k* - *L* of the pattern from then on. The measured length is the shift
+at which the first one appears, and it must equal the report's.
+
+9.4 Results
+-----------
+
+The results below were taken on the netlists named, at four threads.
+
+.. table:: Results of the scripts
+
+   ========================================  ==================  =======================================================
+   Script and input                          Wall time           Outcome
+   ========================================  ==================  =======================================================
+   Reset simulation, RTL                     0.5 s               Pass
+   Reset simulation, synthesized netlist     0.4 s               Fail. ``pix_ready`` unknown from 85 ns on
+   Same, ``+core_low=8``                     2 s                 Pass
+   Reset simulation, placed and routed       0.3 s               Fail. ``scan_out[7:3]`` unknown after the core reset
+   Traces, sky130 and synthesized SG13G2     7 s and 17 s        Match, 43,008 records in 5 tiles
+   Traces, sky130 and routed SG13G2          7 s and 24 s        Match, 43,008 records in 5 tiles
+   Scan shift, placed and routed netlists    1.5 s               Pass, chains of 1,088 (chain 4 1,089) and 659
+   ========================================  ==================  =======================================================
+
+The synthesized netlist fails at the minimum reset lengths of the power-up
+step. The core reset is released about 40 ns before the ring reset acts, so
+the core's request synchronizer samples the ring's request before it is
+reset, and the core copies the update registers, which no reset clears.
+The configuration and ``pix_ready`` then stay unknown until the first load.
+The RTL hides this, because an unknown copy enable keeps the reset values
+there. Released after 8 ``clk`` cycles, the core samples a request that is
+already reset.
+
+In the placed and routed netlists, chains 3 and 5 end on data registers of
+the solver lanes and chains 4, 6 and 7 on read data registers of the line
+store. None of them is reset, so ``scan_out[7:3]`` stays unknown after the
+core reset. With ``scan_out`` left out of the check and ``+core_low=8``,
+both netlists pass.
+
+10 Mutants that reach no output
+===============================
+
+Four survivors of the sign-off mutant check can change no output, for the
+reasons below, which rest on reading the RTL and not on a formal proof. Each
+was applied by hand to a copy of the RTL and simulated in every run of the
+testbench, and every record trace equalled that of the RTL. The scenes,
+core_reset and sweep_both runs were also repeated from four random start
+states with the same result. A fifth survivor, the inverted load enable of
+the edge flag in the window unit, gives the flags of the next beat to the
+last three columns of a beat, and the last tile of the scenes run catches
+it with 12 wrong decisions.
+
+.. table:: Survivors without effect at the ports
+
+   ===========================================  =============================================================
+   Mutant                                       Reason
+   ===========================================  =============================================================
+   ``output_valid`` of the window unit without  During reset it takes ``accumulate_valid``, which is reset, at
+   reset                                        the first clock edge. Until then it only enables the loads of
+                                                ``cell_s1``, ``cell_s2`` and ``cell_l``, and every cell that
+                                                reaches a lane loads them again. Its flags are reset
+   ``beat_guard_active`` of the intake set on   It differs only for groups 0 and 1 of processing row 0. The
+   every issue                                  extra guard updates write columns 504 to 511, which row 1
+                                                updates from a zero base without using what it reads, and
+                                                their sums reach only the accumulator of the row before the
+                                                tile, which the takeover at group 3 discards
+   ``stage3_valid`` of a solver lane held at 1  The lane clock then never stops. A stopped lane holds no valid
+   in the clock gate enable                     bit, its context entries are written only on entry, and the
+                                                threshold unit takes lane results only with their valid bit,
+                                                so the extra edges change nothing that is read
+   Test enable of a lane clock gate inverted    In functional mode the gate is open all the time, which is
+                                                the case above. With ``scan_en`` at 1 the gate follows the
+                                                lane, which the RTL cannot show, because its scan outputs are
+                                                tied low. Only a shift through the stitched chains can see
+                                                it (section 9.3)
+   ===========================================  =============================================================

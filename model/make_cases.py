@@ -123,6 +123,17 @@ def extremes_scene():
     return rows
 
 
+def edge_columns_scene(rng):
+    # Targets on the last edge columns at the left (9 to 11) and the first
+    # interior ones at the right (497 to 499), in the only two interior rows.
+    # They exceed their thresholds, so under EDGE_DECIDE = 0 only the edge
+    # flag decides their records.
+    rows = clutter(rng, 26, [(COLUMNS, 20, 40.0)], looks=4)
+    for column in (9, 10, 11, 497, 498, 499):
+        add_target(rows, 12, column, 65535, 2, 1)
+    return rows
+
+
 def long_scene(rng, height):
     # Saturated rows early, so every later record shows whether the column
     # sums came back exactly after those rows left the window.
@@ -225,6 +236,7 @@ def scenes_run():
     run.tile("extreme values, HIGH", extremes_scene(), "HIGH")
     run.stream("one beat with pix_first and pix_last, B",
                [(model.beat_data([65535, 1, 0, 12345]), 1, 1)], "B")
+    run.tile("targets on both sides of the edge columns, A", edge_columns_scene(rng), "A")
     return run
 
 

@@ -467,7 +467,7 @@ module lublin_cfar_tb;
     end
 
     // =========================================================================
-    // Sequencing helpers
+    // Sequencing tasks
     // =========================================================================
 
     task automatic wait_cycles(input int count);
@@ -693,6 +693,12 @@ module lublin_cfar_tb;
         send_entry(3);
         expect_entry(3);
         wait_done(30000, "one-beat tile");
+
+        // Targets on both sides of the edge columns, at full rate
+        load_idle(CFG_A, "load A");
+        send_entry(4);
+        expect_entry(4);
+        wait_done(60000, "targets beside the edge columns");
     endtask
 
     // -------------------------------------------------------------------------
