@@ -1,0 +1,112 @@
+# =============================================================================
+# sim.mk  poppy runs of the testbenches on RTL and netlists
+# =============================================================================
+
+ifndef SG13G2_CELL_LIB
+include tools/synth.mk
+endif
+
+POPPY       ?= poppy
+LAYPNR      ?= laypnr
+SIM_THREADS ?= 4
+SIM_SEED    ?= 1
+SIM_DIR     := build/verif
+
+# Every run is a four-state run from unknown values, without timing
+POPPY_SIM = $(POPPY) sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED)
+
+# =============================================================================
+# Kit models
+# =============================================================================
+
+IHP_CELL_MODELS := $(IHP_REF)/sg13g2_stdcell/verilog
+IHP_SRAM_MODELS := $(IHP_REF)/sg13g2_sram/verilog
+SG13G2_MODELS   := $(IHP_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(IHP_SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   $(IHP_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                   $(IHP_CELL_MODELS)/sg13g2_udp.v \
+                   $(IHP_CELL_MODELS)/sg13g2_stdcell.v
+
+SKY130_CELL_MODELS := $(SKY130_REF)/sky130_fd_sc_hd/verilog
+SKY130_SRAM_MODEL  := $(SKY130_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SKY130_SRAM_COPY   := $(SIM_DIR)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SKY130_MODELS      := $(SKY130_SRAM_COPY) \
+                      $(SKY130_CELL_MODELS)/primitives.v \
+                      $(SKY130_CELL_MODELS)/sky130_fd_sc_hd.v
+# The SRAM model sets no time unit, and its read delay of 3 is meant in ns
+SKY130_DEFINES     := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps
+
+# The SRAM model prints every access unless VERBOSE is 0, which floods the
+# log and slows the run. It is edited in a copy under build.
+$(SKY130_SRAM_COPY): $(SKY130_SRAM_MODEL)
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+# =============================================================================
+# One run: $(call simulate,LOG,ARGUMENTS)
+# =============================================================================
+
+# The exit code goes to a file beside the log, and the scripts judge both.
+define simulate
+	mkdir -p $(dir $(1))
+	rm -f $(1) $(basename $(1)).status
+	$(POPPY_SIM) $(2) > $(1) 2>&1; echo $$? > $(basename $(1)).status
+endef
+
+.PHONY: xcheck-rtl xcheck-netlist trace-sky130 trace-sg13g2 compare-traces scan-shift
+
+# =============================================================================
+# Known outputs after reset
+# =============================================================================
+
+XCHECK_RTL     ?= $(SG13G2_RTL)
+XCHECK_NETLIST ?= $(SG13G2_OUTPUT)/$(BLOCK).v
+XCHECK_ARGS    ?=
+
+xcheck-rtl:
+	$(call simulate,$(SIM_DIR)/xcheck/rtl.log,--top reset_xcheck_tb $(XCHECK_RTL) \
+	    $(SG13G2_MODELS) tb/reset_xcheck_tb.sv $(XCHECK_ARGS))
+
+xcheck-netlist:
+	$(call simulate,$(SIM_DIR)/xcheck/netlist.log,--top reset_xcheck_tb $(XCHECK_NETLIST) \
+	    $(SG13G2_MODELS) tb/reset_xcheck_tb.sv $(XCHECK_ARGS))
+
+# =============================================================================
+# Record traces of the two builds
+# =============================================================================
+
+# The scenes run is the shorter of the two runs with tiles of 25 rows or
+# more, whose records include cells with the whole window inside the tile.
+TRACE_RUN     ?= scenes
+TRACE_NETLIST ?= $(SG13G2_OUTPUT)/$(BLOCK).v
+TRACE_ARGS     = +test=$(TRACE_RUN) +trace
+
+trace-sky130: $(SKY130_OUTPUT)/$(BLOCK).v $(SKY130_SRAM_COPY)
+	$(call simulate,$(SIM_DIR)/trace/sky130.log,--top lublin_cfar_tb $(SKY130_DEFINES) \
+	    $(SKY130_OUTPUT)/$(BLOCK).v $(SKY130_MODELS) tb/lublin_cfar_tb.sv $(TRACE_ARGS))
+
+trace-sg13g2: $(TRACE_NETLIST)
+	$(call simulate,$(SIM_DIR)/trace/sg13g2.log,--top lublin_cfar_tb \
+	    $(TRACE_NETLIST) $(SG13G2_MODELS) tb/lublin_cfar_tb.sv $(TRACE_ARGS))
+
+compare-traces: trace-sky130 trace-sg13g2
+	$(PYTHON) scripts/compare_traces.py $(SIM_DIR)/trace/sky130.log $(SIM_DIR)/trace/sg13g2.log
+
+# =============================================================================
+# Scan shift through every chain
+# =============================================================================
+
+SCAN_LAYOUT_DIR ?= build/flow/results/ihp-sg13g2/$(BLOCK)/base
+SCAN_NETLIST    ?= $(SIM_DIR)/scan/3_place.v
+SCAN_ARGS       ?=
+
+# Netlist of a saved layout database
+$(SIM_DIR)/scan/%.v: $(SCAN_LAYOUT_DIR)/%.odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/$*_verilog.tcl
+	$(LAYPNR) -exit $(@D)/$*_verilog.tcl > $(@D)/$*_verilog.log 2>&1
+
+scan-shift: $(SCAN_NETLIST)
+	$(call simulate,$(SIM_DIR)/scan/shift.log,--top scan_shift_tb $(SCAN_NETLIST) \
+	    $(SG13G2_MODELS) tb/scan_shift_tb.sv $(SCAN_ARGS))
