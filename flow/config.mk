@@ -57,6 +57,14 @@ export PRE_MACRO_PLACE_TCL = $(HOOK_DIR)/scan_swap.tcl
 
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
+export MAKE_TRACKS       = $(HOOK_DIR)/tracks.tcl
+
+# Constant register pins share tie cells after the floorplan step has given
+# each its own, at most eight to a tie (the library's fanout limit) and,
+# once placed, within 100 um of half-perimeter.
+export POST_FLOORPLAN_TCL = $(HOOK_DIR)/ties.tcl
+export TIE_FANOUT         = 8
+export TIE_SPAN           = 100
 
 # =============================================================================
 # Placement
@@ -64,3 +72,71 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/scan_stitch.tcl
+
+# Ahead of the placement repair, the ties shared by module are shared again
+# by location, so that no tie net spans the die, and every signal port that
+# the scan stitch left bare gets a buffer.
+export PRE_RESIZE_TCL = $(HOOK_DIR)/resize.tcl
+export PORT_BUFFER    = sg13g2_buf_4
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The library's fanout limit of eight binds clock nets too, so no leaf
+# cluster is larger. CTS_ARGS stays unset, because it would replace this
+# setting. CTS_BUF_DISTANCE is left out, because the tree builder did not
+# keep 160 um, and without it the largest latency fell from 2.3 to 1.8 ns
+# at the same slack.
+export CTS_CLUSTER_SIZE = 8
+
+export PRE_CTS_TCL = $(HOOK_DIR)/guide_regions.tcl
+
+# Timing is repaired in the hook, after the constraints have been read
+# again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HOOK_DIR)/clock_tree.tcl
+export CLOCK_TREE_SDC         = $(SDC_FILE)
+
+# An SRAM whose clock leads that of its read registers by less than the
+# lead (ns) is moved up the tree, to a net driven from no farther than the
+# reach (um).
+export SRAM_CLOCK_LEAD  = 0.1
+export SRAM_CLOCK_REACH = 150
+
+# Hold into the SRAM inputs needs a margin at the fast corner. At 0.1 ns
+# one SRAM data input still missed hold by 8 ps at sign-off.
+export HOLD_SLACK_MARGIN = 0.15
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
+export ROUTE_ADJUST_METAL1  = 0.85
+export ROUTE_ADJUST_METAL2  = 0.65
+export ROUTE_ADJUST_METAL3  = 0.5
+export ROUTE_ADJUST_UPPER   = 0.15
+
+# =============================================================================
+# Fill
+# =============================================================================
+
+# Decap cells break rule M1.b of the kit's deck, so only plain fill is used,
+# the widest first to keep the instance count down.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# With sign-off's own parasitics read, a small margin covers the reroute.
+export ECO_HOLD_MARGIN = 0.02
+
+# =============================================================================
+# Views
+# =============================================================================
+
+# Timing models are written at the typical corner too.
+export TYP_LIB_FILES = $(CELL_LIB)_typ_1p20V_25C.lib \
+                       $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)

@@ -232,6 +232,39 @@ set chains [dict merge \
   [build_chains [chain_units [dict get $registers clk] $first_stage_pattern] $core_chains $die_width] \
   [build_chains [chain_units [dict get $registers ring_clk] $first_stage_pattern] $ring_chains $die_width]]
 
+# A chain ends on a flip-flop with a reset, outside any synchronizer, so
+# that its scan output is known once the reset has acted.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of [$pin getNet]]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc may_end_chain {inst} {
+  return [expr {[has_reset $inst] && ![string match *_stage* [$inst getName]]}]
+}
+
+dict for {chain members} $chains {
+  if {[may_end_chain [lindex $members end]]} {
+    continue
+  }
+  for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $members $index]
+    if {[may_end_chain $inst]} {
+      set members [lreplace $members $index $index]
+      lappend members $inst
+      dict set chains $chain $members
+      break
+    }
+  }
+}
+
 # =============================================================================
 # Stitch
 # =============================================================================

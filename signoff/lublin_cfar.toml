@@ -61,3 +61,10 @@ scheme = "qualified"
 from   = ["u_ring.held_frame"]
 to     = ["u_config.cfg_edge_decide", "u_config.cfg_enable", "u_config.cfg_looks", "u_config.cfg_table"]
 reason = "held frame, stable from the request's rise until the synchronized acknowledge falls; copied on the synchronized request"
+
+# Decks
+
+# The kit's extra rules ran over an hour on this die in one thread each,
+# and a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
