@@ -1,5 +1,5 @@
 # =============================================================================
-# layout.mk  laypnr runs of the layout flow through placement
+# layout.mk  laypnr runs of the layout flow, ECO and views
 # =============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -21,7 +21,8 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                 $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 LAYOUT_HOOKS := $(addprefix $(CURDIR)/flow/,floorplan.tcl pins.tcl pin_order.txt macros.tcl \
-                  scan_swap.tcl pdn.tcl scan_stitch.tcl)
+                  scan_swap.tcl pdn.tcl scan_stitch.tcl tracks.tcl ties.tcl resize.tcl \
+                  port_buffers.tcl guide_regions.tcl clock_tree.tcl global_route.tcl)
 
 # =============================================================================
 # Stage inputs
@@ -31,17 +32,23 @@ LAYOUT_HOOKS := $(addprefix $(CURDIR)/flow/,floorplan.tcl pins.tcl pin_order.txt
 # later stage follows it by date. A config.mk section counts as an input of
 # the first stage that reads it.
 LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn \
-                 3_1_place_gp_skip_io 3_3_place_gp
+                 3_1_place_gp_skip_io 3_3_place_gp 4_1_cts 5_1_grt 5_3_fillcell
 
 LAYOUT_FILES_1_synth              := $(LAYOUT_NETLIST) $(LAYOUT_SDC)
-LAYOUT_FILES_2_1_floorplan        := flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt
+LAYOUT_FILES_2_1_floorplan        := flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt \
+                                     flow/tracks.tcl flow/ties.tcl
 LAYOUT_FILES_2_2_floorplan_macro  := flow/scan_swap.tcl flow/macros.tcl
 LAYOUT_FILES_2_4_floorplan_pdn    := flow/pdn.tcl
-LAYOUT_FILES_3_3_place_gp         := flow/scan_stitch.tcl
+LAYOUT_FILES_3_3_place_gp         := flow/scan_stitch.tcl flow/resize.tcl flow/port_buffers.tcl
+LAYOUT_FILES_4_1_cts              := flow/guide_regions.tcl flow/clock_tree.tcl
+LAYOUT_FILES_5_1_grt              := flow/global_route.tcl
 
-LAYOUT_SECTIONS_1_synth           := Design|Macros and corners
-LAYOUT_SECTIONS_2_1_floorplan     := Floorplan
+LAYOUT_SECTIONS_1_synth              := Design|Macros and corners
+LAYOUT_SECTIONS_2_1_floorplan        := Floorplan
 LAYOUT_SECTIONS_3_1_place_gp_skip_io := Placement
+LAYOUT_SECTIONS_4_1_cts              := Clock tree
+LAYOUT_SECTIONS_5_1_grt              := Global route
+LAYOUT_SECTIONS_5_3_fillcell         := Fill
 
 # Text of the ruled config.mk sections whose titles match $(1)
 layout_sections = awk -v titles='^($(1))$$' \
@@ -83,6 +90,89 @@ place: layout-inputs
 	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/2_1_floorplan.def $(LAYOUT_RESULTS)/3_place.def \
 	  $(LAYOUT_REPORTS)/2_floorplan.png $(LAYOUT_REPORTS)/3_place.png
 
+.PHONY: cts grt route
+cts grt route: layout-inputs
+	$(LAYOUT_MAKE) $@
+
+# The final report writes the DEF, netlist and SPEF, and KLayout merges the
+# GDS.
+.PHONY: finish
+finish: layout-inputs
+	$(LAYOUT_MAKE) finish
+	$(MAKE) --no-print-directory $(LAYOUT_REPORTS)/6_final.png
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# A round of repair and reroute on the routed block, written as a flow
+# variant of its own. ECO_PARASITICS names the folder of sign-off's SPEF
+# files; without it the wires are extracted afresh.
+LAYOUT_ECO_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/lublin_cfar/eco
+LAYOUT_ECO_REPORTS := $(LAYOUT_WORK)/reports/ihp-sg13g2/lublin_cfar/eco
+ECO_PARASITICS     ?=
+
+# laypnr's repair_timing otherwise resizes cells on paths that meet too.
+ECO_SETUP_ARGS := -few_cells -skip_cell_moves
+
+.PHONY: eco
+eco:
+	test -f $(LAYOUT_RESULTS)/6_final.odb
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_DATABASE=$(LAYOUT_RESULTS)/6_final.odb ECO_SDC=$(LAYOUT_RESULTS)/6_final.sdc \
+	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)"
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory $(LAYOUT_ECO_REPORTS)/6_final.png
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# The views are taken from the base run unless HANDOFF_FROM names the ECO's
+# results. Each timing model is written in a session of its own corner, on
+# the sign-off extraction's spread of capacitance (1.12 slow, 0.88 fast).
+HANDOFF         ?= build/handoff
+HANDOFF_FROM    ?= $(LAYOUT_RESULTS)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SCALE_slow := 1.12
+HANDOFF_SCALE_typ  := 1
+HANDOFF_SCALE_fast := 0.88
+
+HANDOFF_FILES := $(addprefix $(HANDOFF)/lublin_cfar,.gds .v .sdc .lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: handoff
+handoff: finish
+	$(MAKE) --no-print-directory $(HANDOFF_FILES)
+
+$(HANDOFF)/lublin_cfar.gds: $(HANDOFF_FROM)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lublin_cfar.v: $(HANDOFF_FROM)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lublin_cfar.sdc: $(HANDOFF_FROM)/6_final.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/lublin_cfar_%.spef: $(HANDOFF_FROM)/6_final.spef
+	@mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(HANDOFF_SCALE_$*) PF/' $< > $@.part
+	grep -q '^\*C_UNIT $(HANDOFF_SCALE_$*) PF' $@.part
+	mv $@.part $@
+
+$(HANDOFF)/lublin_cfar_%.lib: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)/lublin_cfar.sdc $(HANDOFF)/lublin_cfar_%.spef
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_view_$* \
+	  VIEW_CORNER=$* VIEW_DATABASE=$< VIEW_SDC=$(abspath $(HANDOFF)/lublin_cfar.sdc) \
+	  VIEW_SPEF=$(abspath $(HANDOFF)/lublin_cfar_$*.spef) VIEW_LIBERTY=$(abspath $@) \
+	  $(if $(filter typ,$*),VIEW_LEF=$(abspath $(HANDOFF)/lublin_cfar.lef))
+	test -s $@
+
+$(HANDOFF)/lublin_cfar.lef: $(HANDOFF)/lublin_cfar_typ.lib
+	test -s $@
+
 # =============================================================================
 # Views of the saved databases
 # =============================================================================
@@ -93,14 +183,23 @@ $(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
 	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(LAYOUT_WORK)/$*_def.tcl
 	$(LAYOUT_EXE) -exit $(LAYOUT_WORK)/$*_def.tcl > $(LAYOUT_LOGS)/$*_def.log 2>&1
 
-# The floorplan picture shows the grid, the placement picture the cells.
+# The floorplan picture shows the grid, the placement picture the cells and
+# the routed one the signal wires.
 LAYOUT_PICTURE_3_place := -display_option {Nets/Power false} -display_option {Nets/Ground false}
+LAYOUT_PICTURE_6_final := $(LAYOUT_PICTURE_3_place)
 
-$(LAYOUT_REPORTS)/%.png: $(LAYOUT_RESULTS)/%.def
+define layout_picture
 	{ echo 'read_lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef'; \
 	  $(foreach lef,$(LAYOUT_LEFS),echo 'read_lef $(lef)';) \
 	  echo 'read_def $<'; \
 	  echo 'save_image -width 1600 $(LAYOUT_PICTURE_$*) $@'; \
-	} > $(LAYOUT_WORK)/$*_picture.tcl
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit $(LAYOUT_WORK)/$*_picture.tcl > $(LAYOUT_LOGS)/$*_picture.log 2>&1
+	} > $(@:.png=_picture.tcl)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit $(@:.png=_picture.tcl) > $(@:.png=_picture.log) 2>&1
 	test -s $@
+endef
+
+$(LAYOUT_REPORTS)/%.png: $(LAYOUT_RESULTS)/%.def
+	$(layout_picture)
+
+$(LAYOUT_ECO_REPORTS)/%.png: $(LAYOUT_ECO_RESULTS)/%.def
+	$(layout_picture)
