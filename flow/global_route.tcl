@@ -14,3 +14,19 @@ set_global_routing_layer_adjustment Metal1 $::env(ROUTE_ADJUST_METAL1)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+
+# Metal1 beside the macros
+# The router keeps only the least space from a macro's Metal1 obstruction,
+# but the metal drawn along a macro's edge is wide and needs 0.22 um (rule
+# M1.e). Metal1 is therefore closed within 1 um of every macro, where no
+# cell stands and no macro pin is reached.
+set block  [ord::get_db_block]
+set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  }
+}

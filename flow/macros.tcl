@@ -154,6 +154,20 @@ foreach inst [concat $line_store $column_sums $column_delay] {
   foreach layer {Metal2 Metal4} {
     create_obstruction -region [list $left $lower $right $upper] -layer $layer
   }
+
+  # Metal1 keep-out
+  # The array's Metal1 edge shapes reach past its obstructions, and the
+  # router ran a Metal1 wire 0.18 um from one (M1.e wants 0.22 um beside a
+  # wide line). Metal1 closes 0.5 um around each free edge; rows end 5 um
+  # away, so no cell pin is lost.
+  set margin 0.5
+  set lower [expr {[microns [$box yMin]] - $margin}]
+  set upper [expr {[microns [$box yMax]] + $margin}]
+  if {$left <= $core_left} {
+    create_obstruction -region [list $left $lower [expr {$right + $margin}] $upper] -layer Metal1
+  } else {
+    create_obstruction -region [list [expr {$left - $margin}] $lower $right $upper] -layer Metal1
+  }
 }
 
 # =============================================================================
