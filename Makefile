@@ -45,3 +45,31 @@ ci-function:
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def -j 4
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+FINAL := $(LAYOUT_RESULTS)/6_final
+
+.PHONY: signoff own-checks clock-report scan-sim reset-sim
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: floorplan-check check-shared-rtl scan-sim reset-sim clock-report
+	$(MAKE) --no-print-directory compare-traces TRACE_NETLIST=$(FINAL).v
+
+scan-sim: finish
+	scripts/scan_shift_sim.sh $(FINAL).v $(LAYOUT_REPORTS)/scan_chains.rpt
+
+reset-sim: finish
+	scripts/reset_sim.sh $(FINAL).v
+
+clock-report: finish
+	@mkdir -p build/clocks
+	$(foreach corner,slow typ fast, \
+	  CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef CLOCK_CORNER=$(corner) \
+	  CLOCK_REPORT=build/clocks/$(corner).rpt openroad -no_init -exit scripts/clock_report.tcl \
+	  > build/clocks/$(corner).log 2>&1 || { cat build/clocks/$(corner).rpt; exit 1; };)
+	cat build/clocks/slow.rpt build/clocks/typ.rpt build/clocks/fast.rpt

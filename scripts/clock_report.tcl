@@ -1,0 +1,139 @@
+# =============================================================================
+# clock_report.tcl  Insertion delay, skew and SRAM clock order
+# =============================================================================
+#
+# openroad -no_init -exit scripts/clock_report.tcl, with the environment:
+#   CLOCK_DEF     routed DEF
+#   CLOCK_SPEF    its parasitics
+#   CLOCK_CORNER  slow, typ or fast
+#   CLOCK_REPORT  output file
+#   CLOCK_MACRO_DELAY  optional extra latency on the macro clock pins, ns,
+#                      to see the order check fail
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner   $::env(CLOCK_CORNER)
+set macros   {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+array set suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+array set cell_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+
+# =============================================================================
+# Design
+# =============================================================================
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $sram/lef/$macro.lef
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_suffix($corner).lib
+foreach macro $macros {
+  read_liberty $sram/lib/${macro}_$suffix($corner).lib
+}
+read_def $::env(CLOCK_DEF)
+read_spef $::env(CLOCK_SPEF)
+
+set ::clock_tree_built 1
+read_sdc flow/constraints/lublin_cfar_func.sdc
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(CLOCK_MACRO_DELAY)]} {
+  foreach pin [get_pins -hierarchical */A_CLK] {
+    set_clock_latency -source $::env(CLOCK_MACRO_DELAY) $pin
+  }
+}
+
+# =============================================================================
+# Register arrivals by clock
+# =============================================================================
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report [format "%-9s %-6s %8s %8s %8s %8s %8s" clock corner sinks min_ns mean_ns max_ns skew_ns]
+set failures 0
+
+proc arrival {pin kind} {
+  set value [get_property $pin arrival_${kind}_rise]
+  if {$value eq "" || ![string is double $value]} {
+    error "no $kind arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+foreach clock {clk ring_clk} {
+  set low  1e9
+  set high -1e9
+  set sum  0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory] || \
+        [string match *slgcp* [get_property $cell ref_name]]} {
+      continue
+    }
+    set early [arrival $pin min]
+    set late  [arrival $pin max]
+    set low   [expr {min($low, $early)}]
+    set high  [expr {max($high, $late)}]
+    set sum   [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    puts $report "$clock: no register clock pins found"
+    incr failures
+    continue
+  }
+  if {$high <= 0.0} {
+    puts $report "$clock: no insertion delay, the clock is not propagated through a tree"
+    incr failures
+  }
+  puts $report [format "%-9s %-6s %8d %8.3f %8.3f %8.3f %8.3f" $clock $corner $count $low \
+    [expr {$sum / $count}] $high [expr {$high - $low}]]
+}
+
+# =============================================================================
+# SRAM clock order
+# =============================================================================
+
+# Each macro's clock must arrive no later than the clock of the registers
+# that take its read data, or the read path loses the difference.
+puts $report ""
+puts $report [format "%-60s %8s %8s %8s" macro clock_ns reg_min margin]
+foreach inst [get_cells -hierarchical *u_macro] {
+  if {[get_property $inst ref_name] ni $macros} {
+    continue
+  }
+  set name [get_full_name $inst]
+  set macro_clock [arrival [get_pins $name/A_CLK] max]
+  set earliest 1e9
+  foreach output [get_pins $name/A_DOUT*] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set register [get_cells -of_objects $load]
+      set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+      if {$clock_pin ne ""} {
+        set earliest [expr {min($earliest, [arrival $clock_pin min])}]
+      }
+    }
+  }
+  if {$earliest == 1e9} {
+    puts $report "$name: no read-data register found"
+    incr failures
+    continue
+  }
+  set margin [expr {$earliest - $macro_clock}]
+  puts $report [format "%-60s %8.3f %8.3f %8.3f" $name $macro_clock $earliest $margin]
+  if {$margin < 0.0} {
+    puts $report "$name: macro clock arrives after its read-data registers"
+    incr failures
+  }
+}
+
+puts $report ""
+if {$failures} {
+  puts $report "CLOCK REPORT FAIL ($failures)"
+} else {
+  puts $report "CLOCK REPORT PASS"
+}
+close $report
+if {$failures} {
+  exit 1
+}
