@@ -31,3 +31,23 @@ overflowed edges, DRC the router's count of violations.
      - --
      - 845,182
      - 01_trial_place.rst
+   * - 02
+     - e1a399d
+     - GDS, full sign-off
+     - +0.929
+     - 0
+     - +0.055
+     - 24
+     - 1
+     - 1,065,176
+     - 02_first_signoff.rst
+   * - 03
+     - e779128
+     - GDS, full sign-off, PASS
+     - +1.075
+     - 0
+     - +0.002
+     - 22
+     - 0
+     - 1,070,171
+     - 03_signoff_pass.rst

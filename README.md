@@ -9,62 +9,83 @@ sends a 64-bit detection record for every pixel. Ten SRAM macros hold the
 line store, the column sums and the column delay. A synthesized sky130 build
 of the same RTL is kept as the reference for the record traces.
 
-![Placed layout, run 01](runs/01_trial_place.png)
+![Routed layout, run 03](runs/03_route.png)
 
-**Status: not signed off.** The layout has been taken through detailed
-placement. The clock tree, routing, GDS and the full sign-off run are open.
-Figures below come from commit `eb01ff1` (run 01) and the bench at commit
-`baca528`.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the
+routed SG13G2 GDS (run 03), but one of the project's own checks misses: the
+clock of line store 1 arrives 0.113 ns after its earliest read-data
+register at the slow corner, against the rule of the specification, section
+5.3. The miss stands in `signoff/pending`. The figures below come from run
+03, made with the layout scripts of commit `e779128` on the RTL frozen at
+commit `7e352b2`.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, 0.26 ns uncertainty | WNS +0.65 ns, ideal clocks at placement | run 01 |
-| Hold at fast | 0.05 ns uncertainty | -0.63 ns before repair | run 01 |
-| Throughput in a tile | at most 2,000 cycles per 1,000 records | 2,000 | bench workload |
-| Whole-tile rate, two 2-row tiles | stated, not bounded | 14,050 | bench workload |
-| Synthesized cells | at most 66,000 (limit) | 51,077 | synthesis |
-| Utilization at the floorplan | 53% | 53.0% | floorplan check |
-| Outline | 1.2 wide per 1 tall | core 2,256.48 x 1,878.66 um | run 01 |
-| Static IR drop | 2.5% per rail | not run | open |
-| Routing layers | Metal1 to TopMetal1 | not routed | open |
-| Record traces, sky130 netlist against SG13G2 routed | identical | not run | open |
-| Shared RTL outside wrappers | checked by script | 18 shared files, 0 faults | check-shared-rtl |
+| Target | Specification | Measured (run 03) |
+|---|---|---|
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, 0.26 ns uncertainty | +1.075 ns |
+| Hold at fast, both modes | 0.05 ns uncertainty | +0.002 ns |
+| Scan shift, setup at slow | 40 ns | +7.412 ns |
+| Ring clock | 50 ns, asynchronous | met (slack check passes) |
+| Pixel and record port budgets | 3.4 ns in, 3.8 ns out | met, port register skew 0.072 ns |
+| Throughput in a tile | at most 2,000 cycles per 1,000 records | 2,000 |
+| Whole-tile rate, two 2-row tiles | stated, not bounded | 14,050 |
+| Static IR drop, each rail | 2.5% | 0.047% (0.56 mV) |
+| Utilization at the floorplan | 53% | 53.0% (58.3% after placement) |
+| Outline, 1.2 wide per 1 tall | fixed at RTL freeze | core 2,255.04 x 1,878.66 um, die 2,275.20 x 1,901.34 um |
+| Routing layers | Metal1 to TopMetal1, TopMetal2 free | met |
+| DRC and LVS | clean | 0 markers, LVS 11 of 11 |
+| Pin sides and order | streams north, ring and scan west | met (floorplan check) |
+| Record traces, sky130 netlist against SG13G2 routed | identical | 43,008 records match |
+| Shared RTL outside the wrappers | checked by script | 18 shared files, 0 faults |
+| SRAM clock no later than its read registers | specification, section 5.3 | missed at line store 1 by 0.113 ns |
+| Synthesized cells | at most 66,000 (limit) | 50,876; 61,167 placed |
 
 ## Closed and open
 
-Closed: the specification, the bit-exact model, the full-size RTL with four
-lanes, the bench (eleven runs, `signoff run --only lock,design,bench`
-passes), coverage and mutants at their bars, equivalence of the synthesized
-and placed netlists with the RTL, and placement on the designed floorplan
-with setup met.
+Closed: the specification and review table, the bit-exact model, the
+full-size RTL with four lanes (frozen), the bench with eleven runs,
+coverage (98.9% lines, 96.6% branches) and mutants (96.7%, control 90.0%),
+synthesis, the floorplan, grid, scan, clock tree and routing, the
+sign-off command's pass in both modes at three corners, the scan shift and
+four-state reset simulations, the trace comparison and the shared-RTL check.
 
-Open: hold repair, the clock tree, routing, GDS, the hand-off views, the
-full sign-off run in both modes, the static drop, the trace comparison, the
-scan shift and four-state reset simulations, and RTL freeze.
+Open:
+- The SRAM clock order at line store 1 (pending), and hold at the fast
+  corner has only 2 ps in hand, at that macro's inputs.
+- The sign-off DRC leaves out the kit's extra rules, as a release of over
+  10,000 cells does. Density was not checked.
+- The block has 61,167 placed cells against the plan's 33,000, because the
+  cells take almost twice the area the plan assumed. About 2,000 tie cells
+  hold the macros' BIST pins one each.
+- Four mutant survivors cannot reach an output, and survivor 8, the lane
+  clock gate's test enable, can only be seen through a shift of the
+  stitched chains; the verification plan lists them.
+- The ECO stage (`make eco`) runs on the routed database but was not needed
+  for the signed-off layout.
 
 ## Building
 
 The project needs the `signoff` command, the IHP SG13G2 and sky130 kits in
-`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Python 3 and
-the synthesis, layout, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst).
+`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout,
+Verilator, Python 3 and the synthesis, layout, simulation and equivalence
+tools listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make synth` | SG13G2 netlist in `build/synth/` |
-| `make synth-sky130` | sky130 reference netlist in `build/synth_sky130/` |
-| `make place` | layout through detailed placement in `build/flow/` |
-| `make floorplan-check` | floorplan and scan targets held to the placed design |
-| `make eqcheck`, `make eqcheck-layout` | equivalence of the netlists with the RTL |
-| `make check-shared-rtl` | shared-RTL check of the two builds |
+| `make synth`, `make synth-sky130` | SG13G2 netlist, sky130 reference netlist |
+| `make place`, `make finish` | layout through placement, through GDS, in `build/flow/` |
+| `make eco` | a repair and reroute round on the routed database |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC in `build/handoff/` |
+| `make signoff` | the whole build, the sign-off command and the own checks |
+| `make own-checks` | floorplan, shared RTL, scan shift, reset, traces, clock report |
 | `make ci` | the CI set, as `.ci/run` runs it |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/cfar_tables.py` | regenerates the ROM tables and `doc/tables.rst` |
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): arithmetic, pipeline, clocks
+- [doc/specification.rst](doc/specification.rst): arithmetic, pipeline, clocks, floorplan, power
 - [doc/interface.rst](doc/interface.rst): ports, streams, ring and resets
-- [doc/verification.rst](doc/verification.rst): testbench and runs
+- [doc/integration.rst](doc/integration.rst): pin order, supply pins, scan chains
+- [doc/verification.rst](doc/verification.rst): testbench, runs and own checks
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
-- [runs/runs.rst](runs/runs.rst): layout runs
+- [runs/runs.rst](runs/runs.rst): layout and sign-off runs
