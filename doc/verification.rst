@@ -413,3 +413,19 @@ it with 12 wrong decisions.
                                                 tied low. Only a shift through the stitched chains can see
                                                 it (section 9.3)
    ===========================================  =============================================================
+
+11 Clock report
+===============
+
+``scripts/clock_report.tcl`` reads the routed DEF and its parasitics at
+one corner, propagates the clocks through the built tree and measures, for
+each clock, the earliest, mean and latest arrival at the registers' clock
+pins, macros and clock gates aside. The spread from the earliest early
+arrival to the latest late one is given as the skew, so it reads wider
+than the sign-off skew. For each SRAM it then checks that the macro's clock
+arrives no later than the clock of its earliest read-data register, the
+rule of the specification, section 5.3. The report fails when a clock has
+no register, when no insertion delay is found, or when a macro's clock is
+late. ``make clock-report`` runs it at the slow, typical and fast corners.
+On the layout of run 03 it fails for line store 1, whose clock is
+0.113 ns late at the slow corner.

@@ -100,9 +100,12 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 
 # An SRAM whose clock leads that of its read registers by less than the
 # lead (ns) is moved up the tree, to a net driven from no farther than the
-# reach (um).
+# reach (um). The branch of line store 1 climbs towards the spine, and at a
+# reach of 150 or 400 um no net up it served, which left that macro's clock
+# 0.113 ns after its read registers. At 2,000 um it hangs four levels
+# higher and leads by 0.38 ns at slow.
 export SRAM_CLOCK_LEAD  = 0.1
-export SRAM_CLOCK_REACH = 150
+export SRAM_CLOCK_REACH = 2000
 
 # Hold into the SRAM inputs needs a margin at the fast corner. At 0.1 ns
 # one SRAM data input still missed hold by 8 ps at sign-off.

@@ -39,6 +39,9 @@ commit `7e352b2`.
 | SRAM clock no later than its read registers | specification, section 5.3 | missed at line store 1 by 0.113 ns |
 | Synthesized cells | at most 66,000 (limit) | 50,876; 61,167 placed |
 
+The block is one flat level, so there is no flat timing across a
+hierarchy to run; sign-off times the whole block at every corner.
+
 ## Closed and open
 
 Closed: the specification and review table, the bit-exact model, the
