@@ -28,7 +28,7 @@ floorplan-check: place
 # =============================================================================
 
 # The routed block, scaled down for the run records
-runs/03_route.png: $(LAYOUT_REPORTS)/6_final.png
+runs/04_route.png: $(LAYOUT_REPORTS)/6_final.png
 	convert $< -resize 800x -colors 256 PNG8:$@
 
 # =============================================================================

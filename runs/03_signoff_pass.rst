@@ -81,7 +81,7 @@ this run. All passed but the clock report.
    Clock report, typical             clk 0.831 to 1.042 ns, ring_clk 0.559 to 0.638 ns
    Clock report, fast                clk 0.548 to 0.704 ns, ring_clk 0.369 to 0.424 ns
    SRAM clock order                  missed: line store 1's clock 0.113 ns after its earliest
-                                     read-data register at slow (pending)
+                                     read-data register at slow (fixed in run 04)
    ================================  =========================================================
 
 The clock report's spread runs from the earliest early arrival to the

@@ -51,3 +51,13 @@ overflowed edges, DRC the router's count of violations.
      - 0
      - 1,070,171
      - 03_signoff_pass.rst
+   * - 04
+     - d26bb4c
+     - GDS, full sign-off, PASS
+     - +0.699
+     - 0
+     - +0.075
+     - 28
+     - 0
+     - 1,069,943
+     - 04_sram_clock.rst

@@ -9,26 +9,24 @@ sends a 64-bit detection record for every pixel. Ten SRAM macros hold the
 line store, the column sums and the column delay. A synthesized sky130 build
 of the same RTL is kept as the reference for the record traces.
 
-![Routed layout, run 03](runs/03_route.png)
+![Routed layout, run 04](runs/04_route.png)
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the
-routed SG13G2 GDS (run 03), but one of the project's own checks misses: the
-clock of line store 1 arrives 0.113 ns after its earliest read-data
-register at the slow corner, against the rule of the specification, section
-5.3. The miss stands in `signoff/pending`. The figures below come from run
-03, made with the layout scripts of commit `e779128` on the RTL frozen at
-commit `7e352b2`.
+**Status: signed off at the owner's targets.** The sign-off command gives
+SIGNOFF PASS on the routed SG13G2 GDS in both modes at the slow, typical
+and fast corners (run 04), and every own check of the project passes on
+the same layout. The figures below come from run 04, made with the layout
+scripts of commit `d26bb4c` on the RTL frozen at commit `7e352b2`.
 
-| Target | Specification | Measured (run 03) |
+| Target | Specification | Measured (run 04) |
 |---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, 0.26 ns uncertainty | +1.075 ns |
-| Hold at fast, both modes | 0.05 ns uncertainty | +0.002 ns |
-| Scan shift, setup at slow | 40 ns | +7.412 ns |
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, 0.26 ns uncertainty | +0.699 ns |
+| Hold at fast, both modes | 0.05 ns uncertainty | +0.075 ns |
+| Scan shift, setup at slow | 40 ns | +7.410 ns |
 | Ring clock | 50 ns, asynchronous | met (slack check passes) |
-| Pixel and record port budgets | 3.4 ns in, 3.8 ns out | met, port register skew 0.072 ns |
+| Pixel and record port budgets | 3.4 ns in, 3.8 ns out | met, port register skew 0.095 ns |
 | Throughput in a tile | at most 2,000 cycles per 1,000 records | 2,000 |
 | Whole-tile rate, two 2-row tiles | stated, not bounded | 14,050 |
-| Static IR drop, each rail | 2.5% | 0.047% (0.56 mV) |
+| Static IR drop, each rail | 2.5% | 0.064% (0.77 mV) |
 | Utilization at the floorplan | 53% | 53.0% (58.3% after placement) |
 | Outline, 1.2 wide per 1 tall | fixed at RTL freeze | core 2,255.04 x 1,878.66 um, die 2,275.20 x 1,901.34 um |
 | Routing layers | Metal1 to TopMetal1, TopMetal2 free | met |
@@ -36,8 +34,9 @@ commit `7e352b2`.
 | Pin sides and order | streams north, ring and scan west | met (floorplan check) |
 | Record traces, sky130 netlist against SG13G2 routed | identical | 43,008 records match |
 | Shared RTL outside the wrappers | checked by script | 18 shared files, 0 faults |
-| SRAM clock no later than its read registers | specification, section 5.3 | missed at line store 1 by 0.113 ns |
-| Synthesized cells | at most 66,000 (limit) | 50,876; 61,167 placed |
+| SRAM clock no later than its read registers | specification, section 5.3 | least lead +0.141 ns slow, +0.056 ns fast |
+| Clock insertion delay and skew, clk at slow | reported | 1.317 to 1.709 ns (sign-off skew 0.252 ns) |
+| Synthesized cells | at most 66,000 (limit) | 50,876; 61,187 placed |
 
 The block is one flat level, so there is no flat timing across a
 hierarchy to run; sign-off times the whole block at every corner.
@@ -47,21 +46,23 @@ hierarchy to run; sign-off times the whole block at every corner.
 Closed: the specification and review table, the bit-exact model, the
 full-size RTL with four lanes (frozen), the bench with eleven runs,
 coverage (98.9% lines, 96.6% branches) and mutants (96.7%, control 90.0%),
-synthesis, the floorplan, grid, scan, clock tree and routing, the
-sign-off command's pass in both modes at three corners, the scan shift and
-four-state reset simulations, the trace comparison and the shared-RTL check.
+synthesis, the floorplan, grid, scan, clock tree and routing, the sign-off
+command's pass, the scan shift and four-state reset simulations, the trace
+comparison, the clock report and the shared-RTL check.
 
-Open:
-- The SRAM clock order at line store 1 (pending), and hold at the fast
-  corner has only 2 ps in hand, at that macro's inputs.
+Open or not checked:
 - The sign-off DRC leaves out the kit's extra rules, as a release of over
-  10,000 cells does. Density was not checked.
-- The block has 61,167 placed cells against the plan's 33,000, because the
+  10,000 cells does. Density and electromigration were not checked.
+- The block has 61,187 placed cells against the plan's 33,000, because the
   cells take almost twice the area the plan assumed. About 2,000 tie cells
   hold the macros' BIST pins one each.
-- Four mutant survivors cannot reach an output, and survivor 8, the lane
-  clock gate's test enable, can only be seen through a shift of the
-  stitched chains; the verification plan lists them.
+- Four mutant survivors are shown unable to reach an output, and survivor
+  8, the lane clock gate's test enable, can only be seen through a shift of
+  the stitched chains; the verification plan lists them.
+- The equivalence job treats the RTL's unknown values as free, because the
+  output FIFO can be indexed past its 36 entries in the RTL's own terms.
+- The RTL's two assertions are disabled by the synchronized reset, which is
+  itself random in the first two cycles of a run from a random start.
 - The ECO stage (`make eco`) runs on the routed database but was not needed
   for the signed-off layout.
 
