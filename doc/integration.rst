@@ -85,8 +85,9 @@ Every flip-flop outside the macros is a scan flip-flop. Chains never mix
 clock domains, so no lockup latch is needed. Chains 0 to 7 run on ``clk``
 and chain 8 on ``ring_clk``. With ``test_mode`` at 1 the reset
 synchronizers are bypassed, so both resets are controlled from their pins.
-No chain ends on the first stage of a synchronizer. The chain lengths of
-the current layout are listed below.
+No chain ends on the first stage of a synchronizer, and each ends on a
+flip-flop with a reset, so its output is known after reset. The chain
+lengths of the layout of run 04 are listed below.
 
 .. table:: Scan chains
 
@@ -94,12 +95,12 @@ the current layout are listed below.
    Chain  Clock       Length
    =====  ==========  ======
    0      clk         1,088
-   1      clk         1,089
+   1      clk         1,088
    2      clk         1,088
    3      clk         1,088
    4      clk         1,089
    5      clk         1,088
-   6      clk         1,089
+   6      clk         1,088
    7      clk         1,088
    8      ring_clk    659
    =====  ==========  ======
