@@ -1,5 +1,5 @@
 # =============================================================================
-# eqcheck.mk  eqcheck proofs of the netlists against the RTL
+# equivalence.mk  eqcheck proofs of the netlists against the RTL
 # =============================================================================
 
 ifndef SG13G2_CELL_LIB
@@ -55,7 +55,7 @@ endef
 # Targets
 # =============================================================================
 
-.PHONY: eqcheck eqcheck-layout
+.PHONY: equivalence equivalence-layout
 
 build/eqcheck/%.v: $(EQCHECK_LAYOUT_DIR)/%.odb
 	mkdir -p $(@D)
@@ -63,8 +63,8 @@ build/eqcheck/%.v: $(EQCHECK_LAYOUT_DIR)/%.odb
 	$(LAYPNR) -exit $(@D)/$*_verilog.tcl > $(@D)/$*_verilog.log 2>&1
 
 # Only exit code 0 is a pass: 1 is a difference, 2 no answer within the budget.
-eqcheck: $(SG13G2_OUTPUT)/$(BLOCK).v
+equivalence: $(SG13G2_OUTPUT)/$(BLOCK).v
 	$(call prove,$<,$(EQCHECK_ROOT)/synth,)
 
-eqcheck-layout: $(EQCHECK_LAYOUT_NETLIST) $(SG13G2_OUTPUT)/$(BLOCK).v
+equivalence-layout: $(EQCHECK_LAYOUT_NETLIST) $(SG13G2_OUTPUT)/$(BLOCK).v
 	$(call prove,$<,$(EQCHECK_ROOT)/layout,$(EQCHECK_IGNORED))
