@@ -6,7 +6,7 @@
 
 include tools/synth.mk
 include tools/layout.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/sim.mk
 
 # =============================================================================
@@ -38,7 +38,7 @@ runs/04_route.png: $(LAYOUT_REPORTS)/6_final.png
 SIGNOFF_CONFIG := signoff/lublin_cfar.toml
 
 .PHONY: ci ci-function ci-early
-ci: ci-function floorplan-check eqcheck-layout ci-early check-shared-rtl
+ci: ci-function floorplan-check equivalence-layout ci-early check-shared-rtl
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function

@@ -78,3 +78,11 @@ load_ff    = 10
 [[goal]]
 figure = "bench_cycles_per_kpixel"
 max    = 2000
+
+# Outline fixed at RTL freeze: 843,937 um2 of cells and 1,401,411 um2 of
+# macros at 53% utilization, 1.2 wide per 1 tall, give a core of
+# 2,255.04 x 1,878.66 um and a die of 2,275.20 x 1,901.34 um.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4326000

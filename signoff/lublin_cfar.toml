@@ -2,69 +2,15 @@
 # lublin_cfar.toml  Sign-off configuration of the SG13G2 block
 # =============================================================================
 
-include = ["signoff/lublin_cfar.limits.toml", "signoff/lublin_cfar.sources.toml"]
+include = ["signoff/lublin_cfar.limits.toml", "signoff/lublin_cfar.sources.toml",
+           "signoff/lublin_cfar.block.toml"]
 design  = "design.json"
 patience = 3
 
-[files]
-synth = "build/synth/lublin_cfar.v"
-def   = "build/flow/results/ihp-sg13g2/lublin_cfar/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/lublin_cfar/base/6_final.gds"
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc  = ["flow/constraints/lublin_cfar_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/constraints/lublin_cfar_shift.sdc"]
-
-# Macros
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# Scan
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
-
-# Crossings
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset.first_stage"]
-reason = "core reset pin, asserted and released through the reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["ring_rst_n"]
-to     = ["u_ring_reset.first_stage"]
-reason = "ring reset pin, asserted and released through the reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.config_request", "u_config.config_acknowledge"]
-reason = "request and acknowledge of the four-phase configuration handshake"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.held_frame"]
-to     = ["u_config.cfg_edge_decide", "u_config.cfg_enable", "u_config.cfg_looks", "u_config.cfg_table"]
-reason = "held frame, stable from the request's rise until the synchronized acknowledge falls; copied on the synchronized request"
-
 # Decks
 
-# The kit's extra rules ran over an hour on this die in one thread each,
-# and a release of over 10,000 cells leaves them out as well.
+# The kit's extra rules and the density rules run in their own configuration,
+# signoff/lublin_cfar_decks.toml (over an hour on this die), as a release of
+# over 10,000 cells leaves the extra rules out as well.
 [decks]
 extra_rules = false

@@ -1,0 +1,60 @@
+# =============================================================================
+# lublin_cfar.block.toml  Files, modes, macros, scan and crossings of the
+#                         SG13G2 block, shared by the sign-off configurations
+# =============================================================================
+
+[files]
+synth = "build/synth/lublin_cfar.v"
+def   = "build/flow/results/ihp-sg13g2/lublin_cfar/base/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/lublin_cfar/base/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/lublin_cfar_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/lublin_cfar_shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage"]
+reason = "core reset pin, asserted and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.first_stage"]
+reason = "ring reset pin, asserted and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.config_request", "u_config.config_acknowledge"]
+reason = "request and acknowledge of the four-phase configuration handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.held_frame"]
+to     = ["u_config.cfg_edge_decide", "u_config.cfg_enable", "u_config.cfg_looks", "u_config.cfg_table"]
+reason = "held frame, stable from the request's rise until the synchronized acknowledge falls; copied on the synchronized request"
