@@ -58,3 +58,14 @@ scheme = "qualified"
 from   = ["u_ring.held_frame"]
 to     = ["u_config.cfg_edge_decide", "u_config.cfg_enable", "u_config.cfg_looks", "u_config.cfg_table"]
 reason = "held frame, stable from the request's rise until the synchronized acknowledge falls; copied on the synchronized request"
+
+# Faults
+
+# Each plants a lane schedule bug that one RTL assertion stops in every run.
+[[fault]]
+patch = "tests/faults/lane_results_collide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_entry_meets_return.patch"
+fails = "bench"

@@ -35,13 +35,13 @@ module cfar_config (
     // sampled only under copy.
     assign copy = request_seen & ~config_acknowledge & ~cfg_locked;
 
+    // Cleared without the request and set by the copy. One load enable serves
+    // both, so that the equivalence reference has no unknown default.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             config_acknowledge <= 1'b0;
-        end else if (!request_seen) begin
-            config_acknowledge <= 1'b0;
-        end else if (copy) begin
-            config_acknowledge <= 1'b1;
+        end else if (copy | ~request_seen) begin
+            config_acknowledge <= copy;
         end
     end
 

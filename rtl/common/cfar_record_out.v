@@ -61,6 +61,18 @@ module cfar_record_out #(
     assign output_load = rec_ready | ~rec_valid;
     assign pop = output_load & ~fifo_empty;
 
+    // Head entry, as an AND-OR over the entries. An index past the last
+    // entry never occurs from reset, and there it reads 0, not an unknown.
+    reg [65:0] head;
+    integer    position;
+
+    always @(*) begin
+        head = 66'd0;
+        for (position = 0; position < DEPTH; position = position + 1) begin
+            head = head | (entry[position] & {66{read_index == position[INDEX_BITS-1:0]}});
+        end
+    end
+
     // Storage, no reset
     always @(posedge clk) begin
         if (res_valid) begin
@@ -104,9 +116,9 @@ module cfar_record_out #(
             rec_first <= 1'b0;
             rec_last <= 1'b0;
         end else if (pop) begin
-            rec_data <= entry[read_index][63:0];
-            rec_first <= entry[read_index][64];
-            rec_last <= entry[read_index][65];
+            rec_data <= head[63:0];
+            rec_first <= head[64];
+            rec_last <= head[65];
         end
     end
 

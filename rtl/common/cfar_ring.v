@@ -56,13 +56,13 @@ module cfar_ring (
     assign transfer_open = config_request | acknowledge_seen;
     assign load_taken = load_pin & ~transfer_open;
 
+    // Set and clear never coincide. They share one load enable, because an
+    // if chain of the two gives the equivalence reference an unknown default.
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             config_request <= 1'b0;
-        end else if (load_taken) begin
-            config_request <= 1'b1;
-        end else if (acknowledge_seen) begin
-            config_request <= 1'b0;
+        end else if (load_taken | acknowledge_seen) begin
+            config_request <= load_taken;
         end
     end
 

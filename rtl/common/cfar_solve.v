@@ -7,6 +7,7 @@ module cfar_solve #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         rst_n_pin,
     input  wire         scan_en,
 
     input  wire         cfg_edge_decide,
@@ -137,6 +138,7 @@ module cfar_solve #(
             cfar_solver_lane u_lane (
                 .clk              (clk),
                 .rst_n            (rst_n),
+                .rst_n_pin        (rst_n_pin),
                 .scan_en          (scan_en),
                 .entry_valid      (cumulant_valid & (cumulant_lane == lane)),
                 .entry_trigamma   (cumulant_trigamma),
@@ -166,6 +168,7 @@ module cfar_solve #(
     ) u_threshold (
         .clk             (clk),
         .rst_n           (rst_n),
+        .rst_n_pin       (rst_n_pin),
         .cfg_edge_decide (cfg_edge_decide),
         .cfg_table       (cfg_table),
         .lane_valid      (lane_valid),

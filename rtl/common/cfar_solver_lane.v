@@ -5,6 +5,7 @@
 module cfar_solver_lane (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               rst_n_pin,
     input  wire               scan_en,
 
     input  wire               entry_valid,
@@ -197,8 +198,10 @@ module cfar_solver_lane (
     end
 
     // A return never meets an entry, because entries are 8 cycles apart and a
-    // cell returns to stage 0 after 7, 14 and 21 cycles.
-    assert property (@(posedge clk) disable iff (!rst_n) entry_valid |-> !stage6_valid);
+    // cell returns to stage 0 after 7, 14 and 21 cycles. The check also waits
+    // for the reset pin, because the synchronized reset has no known value
+    // until the pin has been low for two edges.
+    assert property (@(posedge clk) disable iff (!rst_n_pin || !rst_n) entry_valid |-> !stage6_valid);
 
     // -------------------------------------------------------------------------
     // Stage 1, segment and table

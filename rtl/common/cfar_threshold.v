@@ -7,6 +7,7 @@ module cfar_threshold #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                rst_n_pin,
 
     input  wire                cfg_edge_decide,
     input  wire [319:0]        cfg_table,
@@ -72,7 +73,9 @@ module cfar_threshold #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_valid));
+    // Off until the pin and the synchronized reset are both high, as in the
+    // solver lane
+    assert property (@(posedge clk) disable iff (!rst_n_pin || !rst_n) $onehot0(lane_valid));
 
     reg               collect_valid;
     reg               collect_first;

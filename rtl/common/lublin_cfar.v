@@ -125,6 +125,7 @@ module lublin_cfar #(
     ) u_solve (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .rst_n_pin       (rst_n),
         .scan_en         (scan_en),
         .cfg_edge_decide (cfg_edge_decide),
         .cfg_looks       (cfg_looks),
