@@ -28,7 +28,8 @@ estimate_parasitics -placement
 
 # A macro's read data are registered next to it, and the read path has
 # about 1 ns in hand at the slow corner, so the macro's clock must not come
-# later than that of any of its read registers.
+# later than that of any of its read registers. The latency target of the
+# macro pins gives that lead; here it is measured at every corner.
 set block [ord::get_db_block]
 
 # Clock arrival at a pin, midway between early and late, at one corner
@@ -94,124 +95,27 @@ proc macro_lead {macro} {
   return $lead
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+# =============================================================================
+# Report
+# =============================================================================
 
-proc loads_of {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# The net of the same polarity higher up a macro's clock branch that has
-# room under the fanout limit and a driver within SRAM_CLOCK_REACH of the
-# clock pin, or none
-proc higher_net {pin} {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set reach [expr {$::env(SRAM_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set net [$pin getNet]
-  set inverted 0
-  while {[set driver [driver_of $net]] ne ""} {
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-      return ""
-    }
-    if {[string match sg13g2_inv_* $master]} {
-      set inverted [expr {!$inverted}]
-    }
-    set net ""
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net eq "" || [set upper [driver_of $net]] eq ""} {
-      return ""
-    }
-    set box [[$upper getInst] getBBox]
-    if {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y) > $reach} {
-      return ""
-    }
-    if {!$inverted && [loads_of $net] < $::env(CTS_CLUSTER_SIZE)} {
-      return $net
-    }
-  }
-  return ""
-}
-
-# A macro that leads its read registers by less than SRAM_CLOCK_LEAD is
-# hung higher up its branch, one net at a time, since routing moves the
-# leads by some tens of picoseconds. A tree cell left without a load is
-# removed. Macros that share a branch load each other's nets, so the pass
-# is repeated while it moves any.
-estimate_parasitics -placement
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-set moved 1
-for {set pass 1} {$pass <= 3 && $moved} {incr pass} {
-  set moved 0
-  foreach macro $macros {
-    set pin [$macro findITerm A_CLK]
-    set first [macro_lead $macro]
-    set lead $first
-    while {$lead ne "" && $lead < $::env(SRAM_CLOCK_LEAD)} {
-      set target [higher_net $pin]
-      if {$target eq ""} {
-        utl::warn FLW 951 "[$macro getName] leads its read registers by only [format %.3f $lead] ns,\
-          and no net up its branch serves."
-        break
-      }
-      set moved 1
-      set old [$pin getNet]
-      $pin disconnect
-      $pin connect $target
-      while {[loads_of $old] == 0 && [set driver [driver_of $old]] ne ""} {
-        set cell [$driver getInst]
-        set next ""
-        foreach iterm [$cell getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set next [$iterm getNet]
-          }
-        }
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $old
-        if {$next eq ""} {
-          break
-        }
-        set old $next
-      }
-      estimate_parasitics -placement
-      set lead [macro_lead $macro]
-      puts [format "SRAM clocks: %s moved up to %s, it led by %.3f ns, now by %.3f ns" \
-        [$macro getName] [$target getName] $first $lead]
-    }
-  }
-}
-
-# =============================================================================
-# Report
-# =============================================================================
-
 set report [open [file join $::env(REPORTS_DIR) 4_macro_clocks.rpt] w]
 puts $report [format "%-52s %8s %5s" macro lead_ns regs]
 foreach macro $macros {
-  puts $report [format "%-52s %8.3f %5d" [$macro getName] [macro_lead $macro] \
-    [llength [read_registers $macro]]]
+  set lead [macro_lead $macro]
+  if {$lead eq ""} {
+    utl::error FLW 952 "No clock arrival found at [$macro getName] or its read registers."
+  }
+  puts $report [format "%-52s %8.3f %5d" [$macro getName] $lead [llength [read_registers $macro]]]
+  if {$lead < $::env(SRAM_CLOCK_LEAD)} {
+    utl::warn FLW 951 "[$macro getName] leads its read registers by only $lead ns."
+  }
 }
 close $report
 

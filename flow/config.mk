@@ -38,16 +38,15 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # Floorplan
 # =============================================================================
 
-# Synthesized cells and macros over the core, and core height over width
-# (1 tall per 1.2 wide). The floorplan hook turns them into DIE_AREA and
-# CORE_AREA, with at least CORE_MARGIN on every side.
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.833333
-export CORE_MARGIN       = 10.0
+# Outline fixed at RTL freeze (specification, section 5.1). The core starts
+# 21 sites and three rows inside the die, so rows start on its edge.
+export DIE_AREA  = 0 0 2275.20 1901.34
+export CORE_AREA = 10.08 11.34 2265.12 1890.00
 
-export PRE_FLOORPLAN_TCL   = $(HOOK_DIR)/floorplan.tcl
 export IO_CONSTRAINTS      = $(HOOK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
+export MOUTH_DEPTH         = 30.0
+export MOUTH_DENSITY       = 40
 export PDN_TCL             = $(HOOK_DIR)/pdn.tcl
 
 # The scan swap runs ahead of macro placement and not after the floorplan
@@ -84,13 +83,20 @@ export PORT_BUFFER    = sg13g2_buf_4
 # =============================================================================
 
 # The library's fanout limit of eight binds clock nets too, so no leaf
-# cluster is larger. CTS_ARGS stays unset, because it would replace this
-# setting. CTS_BUF_DISTANCE is left out, because the tree builder did not
-# keep 160 um, and without it the largest latency fell from 2.3 to 1.8 ns
-# at the same slack.
-export CTS_CLUSTER_SIZE = 8
+# cluster is larger. CTS_BUF_DISTANCE is left out, because the tree builder
+# did not keep 160 um, and without it the largest latency fell from 2.3 to
+# 1.8 ns at the same slack. CTS_ARGS replaces the stock arguments, so they
+# are given again, with the latency targets built as skew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -latency_as_skew
 
-export PRE_CTS_TCL = $(HOOK_DIR)/guide_regions.tcl
+# The SRAM clock pins get a latency target ahead of the register tree. The
+# tree builder gives about 0.4 of the target as lead over the earliest read
+# register (0.05 ns for 0.2, 0.2 ns for 0.5, 0.33 ns for 0.8 in trials on
+# one placement). The clock-tree hook reports each macro's lead and warns
+# below SRAM_CLOCK_LEAD.
+export PRE_CTS_TCL       = $(HOOK_DIR)/sram_clocks.tcl
+export SRAM_CLOCK_TARGET = 0.5
+export SRAM_CLOCK_LEAD   = 0.1
 
 # Timing is repaired in the hook, after the constraints have been read
 # again against the built tree.
@@ -98,28 +104,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOK_DIR)/clock_tree.tcl
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 
-# An SRAM whose clock leads that of its read registers by less than the
-# lead (ns) is moved up the tree, to a net driven from no farther than the
-# reach (um). The branch of line store 1 climbs towards the spine, and at a
-# reach of 150 or 400 um no net up it served, which left that macro's clock
-# 0.113 ns after its read registers. At 2,000 um it hangs four levels
-# higher and leads by 0.38 ns at slow.
-export SRAM_CLOCK_LEAD  = 0.1
-export SRAM_CLOCK_REACH = 2000
-
-# Hold into the SRAM inputs needs a margin at the fast corner. At 0.1 ns
-# one SRAM data input still missed hold by 8 ps at sign-off.
-export HOLD_SLACK_MARGIN = 0.15
+# Hold into the macro inputs comes from the early macro clocks, so the
+# margin only covers the difference between the flow's wire estimates and
+# the extracted wires at sign-off, on every endpoint alike.
+export HOLD_SLACK_MARGIN = 0.05
 
 # =============================================================================
 # Global route
 # =============================================================================
 
+# Metal5 and TopMetal1 reach no cell pin and carry the only tracks across
+# the macro columns, so they keep no reserve.
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
-export ROUTE_ADJUST_METAL1  = 0.85
-export ROUTE_ADJUST_METAL2  = 0.65
-export ROUTE_ADJUST_METAL3  = 0.5
-export ROUTE_ADJUST_UPPER   = 0.15
+export ROUTE_ADJUST_METAL1    = 0.85
+export ROUTE_ADJUST_METAL2    = 0.65
+export ROUTE_ADJUST_METAL3    = 0.5
+export ROUTE_ADJUST_METAL4    = 0.15
+export ROUTE_ADJUST_METAL5    = 0.0
+export ROUTE_ADJUST_TOPMETAL1 = 0.0
 
 # =============================================================================
 # Fill

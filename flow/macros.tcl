@@ -69,9 +69,10 @@ set row_height   [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # Vertical budget
 # A channel between facing pins holds the registers, address drivers and
-# hold buffers of two macros in 80 um. It is made 100 um high so that the
-# buses leaving at its mouth take about half of the Metal3 and Metal5
-# tracks there. The south band serves a single macro in each column.
+# hold buffers of two macros in 80 um. The buses of both macros, with the
+# repair buffers on them, leave at its mouth on Metal3 and Metal5. At 100 um
+# they filled every gcell row of the mouth and overflowed global routing,
+# so the channel is 140 um high. The south band serves a single macro in each column.
 # Back-to-back macros keep one blocked row between them, so that their edge
 # shapes never meet. The east column is 127 um shorter, and that height
 # goes to the column-sum channel. The north band takes the rest.
@@ -167,6 +168,29 @@ foreach inst [concat $line_store $column_sums $column_delay] {
     create_obstruction -region [list $left $lower [expr {$right + $margin}] $upper] -layer Metal1
   } else {
     create_obstruction -region [list [expr {$left - $margin}] $lower $right $upper] -layer Metal1
+  }
+}
+
+# Channel mouths
+# The buses of a channel leave it across the column's inner edge, and the
+# placer tends to crowd logic there too, which overflowed global routing at
+# the mouths. Cells are held to MOUTH_DENSITY percent within MOUTH_DEPTH of
+# the edge, on both sides, across the channel's height.
+set mouth_depth   $::env(MOUTH_DEPTH)
+set mouth_density $::env(MOUTH_DENSITY)
+foreach column [list $west_column $east_column] edge [list [expr {$core_left + $macro_width}] $east_left] {
+  set lower_macro ""
+  foreach {inst orient gap} $column {
+    if {$lower_macro ne "" && $orient eq "R0"} {
+      set lower [microns [[$lower_macro getBBox] yMax]]
+      set upper [microns [[$inst getBBox] yMin]]
+      if {$upper - $lower > 2 * $row_height} {
+        create_blockage -region [list [expr {$edge - $mouth_depth}] $lower [expr {$edge + $mouth_depth}] $upper] \
+          -max_density $mouth_density
+        puts [format "Macro plan: mouth %.2f to %.2f um at x %.2f, density %s%%" $lower $upper $edge $mouth_density]
+      }
+    }
+    set lower_macro $inst
   }
 }
 

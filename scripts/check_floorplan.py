@@ -10,8 +10,11 @@ import sys
 from collections import defaultdict
 
 # Targets
-UTILIZATION_TOLERANCE = 1.0      # percentage points, at the floorplan
+UTILIZATION_TARGET = 53.0        # percent of the fixed core, at RTL freeze
+UTILIZATION_TOLERANCE = 1.0      # percentage points
+ASPECT_TARGET = 1.0 / 1.2        # height over width
 ASPECT_TOLERANCE = 0.01          # relative
+OUTLINE_TOLERANCE = 0.001        # um
 LEAST_CHANNEL = 80.0             # um between macros whose pins face
 KEEP_OUT = 5.0                   # um from a free macro edge to any cell
 CORE_CHAINS = 8
@@ -202,22 +205,27 @@ def netlist_area(path, sizes):
 
 
 def check_outline(floorplan, netlist, sizes, config, report):
-    # Synthesized cells and macros over the core. The floorplan step adds a
-    # tie cell for each tied pin, which the target does not count.
-    core = core_of(floorplan)
+    # The die and the row extent must be the fixed outline of the settings
+    die = [float(v) for v in config["DIE_AREA"].split()]
+    core = [float(v) for v in config["CORE_AREA"].split()]
+    for name, fixed, actual in (("die", die, floorplan.die), ("core", core, core_of(floorplan))):
+        report.check(name, all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(fixed, actual)),
+                     "%s um, fixed %s um" % (" ".join("%.2f" % v for v in actual),
+                                             " ".join("%.2f" % v for v in fixed)))
+
+    # Synthesized cells and macros over the fixed core. The floorplan step
+    # adds a tie cell for each tied pin, which the target does not count.
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * netlist_area(netlist, sizes) / core_area
     floorplan_area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan.components.values())
-    target = float(config["CORE_UTILIZATION"])
-    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+    report.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
                  "%.2f%% synthesized (%.2f%% after the floorplan step), target %.1f%% +- %.1f"
-                 % (utilization, 100.0 * floorplan_area / core_area, target, UTILIZATION_TOLERANCE))
+                 % (utilization, 100.0 * floorplan_area / core_area, UTILIZATION_TARGET, UTILIZATION_TOLERANCE))
 
     aspect = (core[3] - core[1]) / (core[2] - core[0])
-    target = float(config["CORE_ASPECT_RATIO"])
-    report.check("aspect", abs(aspect / target - 1.0) <= ASPECT_TOLERANCE,
+    report.check("aspect", abs(aspect / ASPECT_TARGET - 1.0) <= ASPECT_TOLERANCE,
                  "height/width %.4f, target %.4f (core %.2f x %.2f um)"
-                 % (aspect, target, core[2] - core[0], core[3] - core[1]))
+                 % (aspect, ASPECT_TARGET, core[2] - core[0], core[3] - core[1]))
 
 
 def check_macros(placed, sizes, report):

@@ -97,7 +97,7 @@ foreach clock {clk ring_clk} {
 # Each macro's clock must arrive no later than the clock of the registers
 # that take its read data, or the read path loses the difference.
 puts $report ""
-puts $report [format "%-60s %8s %8s %8s" macro clock_ns reg_min margin]
+puts $report [format "%-60s %8s %8s %8s %9s %8s" macro clock_ns reg_min margin net_um slew_ns]
 foreach inst [get_cells -hierarchical *u_macro] {
   if {[get_property $inst ref_name] ni $macros} {
     continue
@@ -120,7 +120,25 @@ foreach inst [get_cells -hierarchical *u_macro] {
     continue
   }
   set margin [expr {$earliest - $macro_clock}]
-  puts $report [format "%-60s %8.3f %8.3f %8.3f" $name $macro_clock $earliest $margin]
+
+  # Routed length and slew of the net at the macro's clock pin
+  set clock_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $name/A_CLK]]]]
+  if {$clock_net eq "NULL" || [$clock_net getWire] eq "NULL"} {
+    puts $report "$name: clock net has no routed wire"
+    incr failures
+    continue
+  }
+  utl::redirectStringBegin
+  report_wire_length -net [$clock_net getName] -detailed_route
+  set text [utl::redirectStringEnd]
+  if {![regexp {detailed route wire length: ([0-9.]+)um} $text -> length]} {
+    error "no routed length of [$clock_net getName]: $text"
+  }
+  set slew [get_property [get_pins $name/A_CLK] slew_max_rise]
+  if {$slew eq "" || ![string is double $slew]} {
+    error "no slew at $name/A_CLK"
+  }
+  puts $report [format "%-60s %8.3f %8.3f %8.3f %9.1f %8.3f" $name $macro_clock $earliest $margin $length $slew]
   if {$margin < 0.0} {
     puts $report "$name: macro clock arrives after its read-data registers"
     incr failures
