@@ -9,7 +9,7 @@ endif
 EQCHECK ?= eqcheck
 
 # eqcheck refuses paths through a link, and build may be one.
-EQCHECK_ROOT := $(shell mkdir -p build && realpath build)/eqcheck
+EQCHECK_ROOT ?= $(shell mkdir -p build && realpath build)/eqcheck
 
 # The last database of the layout flow, written out as a netlist
 EQCHECK_LAYOUT_DIR     ?= build/flow/results/ihp-sg13g2/$(BLOCK)/base
@@ -31,7 +31,9 @@ yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 
 # The scan outputs are tied low in the RTL and driven by the chains in the
 # layout, so both designs lose them. The inputs must lie one folder below the
-# folder that eqcheck runs in.
+# folder that eqcheck runs in. Unknown values stay free, so a reference with
+# an x, z, undriven net or full or parallel case stops the proof before it
+# starts.
 define prove
 	rm -rf $(2)
 	mkdir -p $(2)/in
@@ -41,12 +43,11 @@ define prove
 	perl -0pe 's/,(\s*)scan_out(\s*)\)/$$1$$2)/; s/\boutput\s+\[8:0\]\s+scan_out\s*;/wire [8:0] scan_out;/' \
 	    $(1) > $(2)/in/netlist.v
 	! grep -qE '^\s*output.*\bscan_out\b' $(2)/in/netlist.v
+	test -s $(2)/in/reference.findings
+	! grep -E '^(x|z|undriven|full_case|parallel_case) ' $(2)/in/reference.findings
 	cp -r $(SG13G2_OUTPUT)/stages $(2)/in/stages
-	golden_x=free; \
-	grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/reference.findings && golden_x=dont_care; \
 	sed -e "s|@LIBERTY@|$(call yaml_list,$(EQCHECK_LIBS))|" \
-	    -e "s|@IGNORED@|$(call yaml_list,$(3))|" \
-	    -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck_job.yaml > $(2)/job.yaml
+	    -e "s|@IGNORED@|$(call yaml_list,$(3))|" tools/eqcheck_job.yaml > $(2)/job.yaml
 	cd $(2) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -E 'Verdict' run.log; exit $$status
 endef

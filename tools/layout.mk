@@ -20,9 +20,9 @@ LAYOUT_STAMPS  := $(LAYOUT_WORK)/stamps
 LAYOUT_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                 $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
-LAYOUT_HOOKS := $(addprefix $(CURDIR)/flow/,floorplan.tcl pins.tcl pin_order.txt macros.tcl \
+LAYOUT_HOOKS := $(addprefix $(CURDIR)/flow/,pins.tcl pin_order.txt macros.tcl \
                   scan_swap.tcl pdn.tcl scan_stitch.tcl tracks.tcl ties.tcl resize.tcl \
-                  port_buffers.tcl guide_regions.tcl clock_tree.tcl global_route.tcl)
+                  port_buffers.tcl sram_clocks.tcl clock_tree.tcl global_route.tcl)
 
 # =============================================================================
 # Stage inputs
@@ -35,12 +35,12 @@ LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn \
                  3_1_place_gp_skip_io 3_3_place_gp 4_1_cts 5_1_grt 5_3_fillcell
 
 LAYOUT_FILES_1_synth              := $(LAYOUT_NETLIST) $(LAYOUT_SDC)
-LAYOUT_FILES_2_1_floorplan        := flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt \
+LAYOUT_FILES_2_1_floorplan        := flow/pins.tcl flow/pin_order.txt \
                                      flow/tracks.tcl flow/ties.tcl
 LAYOUT_FILES_2_2_floorplan_macro  := flow/scan_swap.tcl flow/macros.tcl
 LAYOUT_FILES_2_4_floorplan_pdn    := flow/pdn.tcl
 LAYOUT_FILES_3_3_place_gp         := flow/scan_stitch.tcl flow/resize.tcl flow/port_buffers.tcl
-LAYOUT_FILES_4_1_cts              := flow/guide_regions.tcl flow/clock_tree.tcl
+LAYOUT_FILES_4_1_cts              := flow/sram_clocks.tcl flow/clock_tree.tcl
 LAYOUT_FILES_5_1_grt              := flow/global_route.tcl
 
 LAYOUT_SECTIONS_1_synth              := Design|Macros and corners
@@ -128,22 +128,43 @@ eco:
 # Hand-off views
 # =============================================================================
 
-# The views are taken from the base run unless HANDOFF_FROM names the ECO's
-# results. Each timing model is written in a session of its own corner, on
-# the sign-off extraction's spread of capacitance (1.12 slow, 0.88 fast).
-HANDOFF         ?= build/handoff
-HANDOFF_FROM    ?= $(LAYOUT_RESULTS)
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_SCALE_slow := 1.12
-HANDOFF_SCALE_typ  := 1
-HANDOFF_SCALE_fast := 0.88
+# The views are taken from the base run unless HANDOFF_FROM names another
+# results folder, such as the ECO's. The kit's extraction rules have one RC
+# corner, so one SPEF is handed over, and each timing model is written on it
+# in a session of its own cell corner.
+HANDOFF           ?= build/handoff
+HANDOFF_FROM      ?= $(LAYOUT_RESULTS)
+HANDOFF_CORES     ?= 4
+HANDOFF_REFERENCE ?= $(SKY130_OUTPUT)/$(BLOCK).v
+HANDOFF_TRACES    ?= build/verif/trace
+HANDOFF_SIGNOFF   ?= build/signoff/lublin_cfar
+HANDOFF_WORK      := $(HANDOFF)/work
+HANDOFF_CORNERS   := slow typ fast
+HANDOFF_MODES     := func shift
 
-HANDOFF_FILES := $(addprefix $(HANDOFF)/lublin_cfar,.gds .v .sdc .lef \
-                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_FILES := $(addprefix $(HANDOFF)/lublin_cfar,.gds .lef .v _pg.v .spef _sky130.v \
+                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+                 $(HANDOFF)/pin_order.txt
 
-.PHONY: handoff
-handoff: finish
-	$(MAKE) --no-print-directory $(HANDOFF_FILES)
+# The trace report comes from the logs of the last make compare-traces,
+# which is not run again here.
+HANDOFF_TRACE_LOGS := $(HANDOFF_TRACES)/sky130.log $(HANDOFF_TRACES)/sg13g2.log
+ifeq ($(words $(wildcard $(HANDOFF_TRACE_LOGS))),2)
+HANDOFF_FILES += $(HANDOFF)/lublin_cfar_traces.txt
+endif
+
+HANDOFF_SESSION = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(HANDOFF_WORK)) NUM_CORES=$(HANDOFF_CORES) \
+  run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DATABASE=$(abspath $(HANDOFF_FROM)/6_final.odb) \
+  VIEW_SPEF=$(abspath $(HANDOFF)/lublin_cfar.spef)
+
+.PHONY: handoff handoff-views
+handoff: finish $(HANDOFF_REFERENCE)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF_FILES)
+
+# Copied views
 
 $(HANDOFF)/lublin_cfar.gds: $(HANDOFF_FROM)/6_final.gds
 	@mkdir -p $(@D)
@@ -153,24 +174,58 @@ $(HANDOFF)/lublin_cfar.v: $(HANDOFF_FROM)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/lublin_cfar.sdc: $(HANDOFF_FROM)/6_final.sdc
+$(HANDOFF)/lublin_cfar.spef: $(HANDOFF_FROM)/6_final.spef
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	cp $< $@
 
-$(HANDOFF)/lublin_cfar_%.spef: $(HANDOFF_FROM)/6_final.spef
+$(HANDOFF)/lublin_cfar_sky130.v: $(HANDOFF_REFERENCE)
 	@mkdir -p $(@D)
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(HANDOFF_SCALE_$*) PF/' $< > $@.part
-	grep -q '^\*C_UNIT $(HANDOFF_SCALE_$*) PF' $@.part
+	cp $< $@
+
+$(HANDOFF)/pin_order.txt: flow/pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lublin_cfar_traces.txt: $(HANDOFF_TRACE_LOGS) scripts/compare_traces.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/compare_traces.py $(HANDOFF_TRACE_LOGS) > $@.part
 	mv $@.part $@
 
-$(HANDOFF)/lublin_cfar_%.lib: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)/lublin_cfar.sdc $(HANDOFF)/lublin_cfar_%.spef
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_view_$* \
-	  VIEW_CORNER=$* VIEW_DATABASE=$< VIEW_SDC=$(abspath $(HANDOFF)/lublin_cfar.sdc) \
-	  VIEW_SPEF=$(abspath $(HANDOFF)/lublin_cfar_$*.spef) VIEW_LIBERTY=$(abspath $@) \
-	  $(if $(filter typ,$*),VIEW_LEF=$(abspath $(HANDOFF)/lublin_cfar.lef))
+# Constraints of each mode
+
+.PRECIOUS: $(HANDOFF_WORK)/lublin_cfar_%.sdc
+
+$(HANDOFF_WORK)/lublin_cfar_%.sdc: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)/lublin_cfar.spef \
+                                   flow/constraints/lublin_cfar_%.sdc flow/views.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(HANDOFF_SESSION) RUN_LOG_NAME_STEM=constraints_$* \
+	  VIEW_MODE_SDC=$(abspath flow/constraints/lublin_cfar_$*.sdc) VIEW_SDC_OUTPUT=$(abspath $@)
 	test -s $@
 
-$(HANDOFF)/lublin_cfar.lef: $(HANDOFF)/lublin_cfar_typ.lib
+# The port drive is kept without the name of the slow library, so that the
+# constraints read at every corner.
+$(HANDOFF)/lublin_cfar_%.sdc: $(HANDOFF_WORK)/lublin_cfar_%.sdc
+	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $< > $@
+	! grep -q -- '-library' $@
+
+# The models are written without the port drive, which would add the clock
+# port's driver to every arc.
+$(HANDOFF_WORK)/model.sdc: $(HANDOFF_WORK)/lublin_cfar_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+# Timing models, abstract and netlist with supply pins
+
+$(HANDOFF)/lublin_cfar_%.lib: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)/lublin_cfar.spef \
+                              $(HANDOFF_WORK)/model.sdc flow/views.tcl
+	rm -f $@ $(if $(filter typ,$*),$(HANDOFF)/lublin_cfar.lef $(HANDOFF)/lublin_cfar_pg.v)
+	$(HANDOFF_SESSION) RUN_LOG_NAME_STEM=model_$* \
+	  VIEW_CORNER=$* VIEW_SDC=$(abspath $(HANDOFF_WORK)/model.sdc) VIEW_LIBERTY=$(abspath $@) \
+	  $(if $(filter typ,$*),VIEW_LEF=$(abspath $(HANDOFF)/lublin_cfar.lef) \
+	                        VIEW_SUPPLY_NETLIST=$(abspath $(HANDOFF)/lublin_cfar_pg.v))
+	test -s $@
+
+$(HANDOFF)/lublin_cfar.lef $(HANDOFF)/lublin_cfar_pg.v: $(HANDOFF)/lublin_cfar_typ.lib
 	test -s $@
 
 # =============================================================================

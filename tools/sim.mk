@@ -54,7 +54,40 @@ define simulate
 	$(POPPY_SIM) $(2) > $(1) 2>&1; echo $$? > $(basename $(1)).status
 endef
 
-.PHONY: xcheck-rtl xcheck-netlist trace-sky130 trace-sg13g2 compare-traces scan-shift
+.PHONY: simulation xcheck-rtl xcheck-netlist trace-sky130 trace-sg13g2 compare-traces scan-shift
+
+# =============================================================================
+# Every run of the RTL testbench
+# =============================================================================
+
+# The runs of the sign-off list, then those too long for it. WHITE_BOX adds
+# the testbench's hierarchical checks, which only the RTL has names for.
+SIM_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))') \
+            square_tile
+SIM_BENCH_ARGS ?= -DWHITE_BOX
+
+# A run passes on exit code 0 with BENCH PASS and without BENCH FAIL. Every
+# run is tried before the verdict.
+simulation:
+	@mkdir -p $(SIM_DIR)/simulation
+	@failed=""; \
+	for run in $(SIM_RUNS); do \
+	    log=$(SIM_DIR)/simulation/$$run.log; \
+	    start=$$(date +%s); \
+	    $(POPPY_SIM) --top lublin_cfar_tb $(SIM_BENCH_ARGS) $(SG13G2_RTL) $(SG13G2_MODELS) \
+	        tb/lublin_cfar_tb.sv +test=$$run > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "$$run: pass, $$seconds s"; \
+	    else \
+	        echo "$$run: FAIL, exit code $$status, $$seconds s, see $$log"; \
+	        grep -m 5 '^ERROR\|BENCH FAIL' $$log; \
+	        failed="$$failed $$run"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIMULATION FAIL:$$failed"; exit 1; fi; \
+	echo "SIMULATION PASS"
 
 # =============================================================================
 # Known outputs after reset

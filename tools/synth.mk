@@ -25,7 +25,7 @@ SG13G2_CELL_LEF    := $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SG13G2_DONT_USE    := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
 SG13G2_CLOCK_GATE  := sg13g2_slgcp_1
 SG13G2_PORT_DRIVER := sg13g2_buf_4
-SG13G2_OUTPUT      := build/synth
+SG13G2_OUTPUT      ?= build/synth
 
 # =============================================================================
 # sky130 reference, slow corner
@@ -42,7 +42,7 @@ SKY130_CELL_LEF    := $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SKY130_DONT_USE    := *probe* *lpflow*
 SKY130_CLOCK_GATE  := sky130_fd_sc_hd__sdlclkp_1
 SKY130_PORT_DRIVER := sky130_fd_sc_hd__buf_4
-SKY130_OUTPUT      := build/synth_sky130
+SKY130_OUTPUT      ?= build/synth_sky130
 
 # =============================================================================
 # One run of synth.tcl: $(call synthesize,KIT)
