@@ -23,6 +23,11 @@ floorplan-check: place
 	  --placed $(LAYOUT_RESULTS)/3_place.def \
 	  $(addprefix --lef ,$(LAYOUT_LEFS))
 
+.PHONY: handoff-check
+handoff-check:
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/check_handoff.py \
+	  --handoff $(HANDOFF) --layout $(HANDOFF_FROM) --signoff $(HANDOFF_SIGNOFF)
+
 # =============================================================================
 # Pictures
 # =============================================================================
