@@ -69,7 +69,8 @@
       "+test=ring_reset",
       "+test=sweep_core",
       "+test=sweep_ring",
-      "+test=sweep_both"
+      "+test=sweep_both",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -345,6 +345,25 @@ def sweep_run(name, seed):
     return run
 
 
+def scan_clock_run():
+    rng = random.Random(1012)
+    run = Run("scan_clock")
+    run.tile("tile cut by a core reset in test mode, A", random_scene(rng, 2), "A")
+    run.tile("tile in test mode, A", random_scene(rng, 1), "A")
+    run.tile("tile after scan mode, A", random_scene(rng, 1), "A")
+    return run
+
+
+SQUARE_ROWS = 512
+
+
+def square_tile_run():
+    rng = random.Random(1013)
+    run = Run("square_tile")
+    run.tile("square tile, C", long_scene(rng, SQUARE_ROWS), "C")
+    return run
+
+
 def write_configs():
     with open(os.path.join(CASES, "configs.hex"), "w") as handle:
         handle.write(HEADER + "\n")
@@ -358,7 +377,8 @@ def main():
     write_configs()
     runs = [scenes_run(), workload_run(), stalls_run(), stream_run(), config_run(),
             ring_run(), core_reset_run(), ring_reset_run(),
-            sweep_run("sweep_core", 909), sweep_run("sweep_ring", 910), sweep_run("sweep_both", 911)]
+            sweep_run("sweep_core", 909), sweep_run("sweep_ring", 910), sweep_run("sweep_both", 911),
+            scan_clock_run(), square_tile_run()]
     for run in runs:
         beats, records, entries = run.write()
         print(f"{run.name:12s} {beats:6d} beats {records:7d} records {entries:3d} entries")

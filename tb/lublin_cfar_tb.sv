@@ -10,8 +10,8 @@ module lublin_cfar_tb;
     // Case files
     // =========================================================================
 
-    localparam PIXEL_DEPTH  = 16384;
-    localparam RECORD_DEPTH = 65536;
+    localparam PIXEL_DEPTH  = 65536;
+    localparam RECORD_DEPTH = 262144;
     localparam INDEX_DEPTH  = 32;
     localparam CONFIG_COUNT = 8;
 
@@ -85,6 +85,8 @@ module lublin_cfar_tb;
     logic        rec_ready = 1'b0;
     logic        ring_din = 1'b0;
     logic        ring_load = 1'b0;
+    logic        scan_en = 1'b0;
+    logic        test_mode = 1'b0;
     wire         pix_ready;
     wire         rec_valid;
     wire  [63:0] rec_data;
@@ -111,8 +113,8 @@ module lublin_cfar_tb;
         .ring_din   (ring_din),
         .ring_load  (ring_load),
         .ring_dout  (ring_dout),
-        .scan_en    (1'b0),
-        .test_mode  (1'b0),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
         .scan_in    (9'd0),
         .scan_out   (scan_out)
     );
@@ -313,10 +315,14 @@ module lublin_cfar_tb;
         logic pixel_transfer;
         logic record_transfer;
         logic in_reset;
+        int   reset_edges;
 
-        pixel_transfer = armed && pix_valid && pix_ready_seen;
-        record_transfer = armed && rec_valid_seen && rec_ready;
-        in_reset = !rst_n && reset_fall_edges >= 2;
+        // In test mode the pin bypasses the synchronizer and acts before the
+        // next edge, so the outputs sampled before it offered no transfer.
+        reset_edges = test_mode ? 1 : 2;
+        pixel_transfer = armed && pix_valid && pix_ready_seen && (rst_n || !test_mode);
+        record_transfer = armed && rec_valid_seen && rec_ready && (rst_n || !test_mode);
+        in_reset = !rst_n && reset_fall_edges >= reset_edges;
 
         // Transfers at the last rising edge
         if (pixel_transfer && beat_queue.size() > 0) begin
@@ -326,8 +332,8 @@ module lublin_cfar_tb;
         if (record_transfer)
             check_record();
 
-        // Output held while not accepted
-        if (armed && rec_valid_seen && !rec_ready && !in_reset)
+        // Output held while not accepted, outside scan mode
+        if (armed && rec_valid_seen && !rec_ready && !in_reset && !scan_en)
             if (!rec_valid || rec_data !== rec_data_seen || rec_first !== rec_first_seen || rec_last !== rec_last_seen)
                 fail("record changed or withdrawn while rec_valid was high and rec_ready low");
 
@@ -339,11 +345,11 @@ module lublin_cfar_tb;
                 discard();
             end
         end else begin
-            if (!rst_n && reset_fall_edges == 2) begin
+            if (!rst_n && reset_fall_edges == reset_edges) begin
                 discard();
                 reset_seen = 1'b1;
             end
-            if (in_reset || (rst_n && reset_seen && reset_rise_edges <= 2)) begin
+            if (in_reset || (rst_n && reset_seen && reset_rise_edges <= (test_mode ? 0 : 2))) begin
                 if (pix_ready !== 1'b0 || rec_valid !== 1'b0)
                     fail($sformatf("pix_ready %b rec_valid %b while the core reset acts", pix_ready, rec_valid));
             end
@@ -465,6 +471,75 @@ module lublin_cfar_tb;
 
         -> ring_done;
     end
+
+    // =========================================================================
+    // Gated clocks
+    // =========================================================================
+    // Sign-off builds this bench on flattened netlists, where these names do
+    // not exist, so the edge counts are compiled only with WHITE_BOX.
+
+    localparam LANES = 4;
+
+    bit counting = 1'b0;
+    int clk_edges = 0;
+    int ring_edges = 0;
+    int lane_edges [0:LANES-1];
+    int table_edges = 0;
+    int held_edges = 0;
+
+    always @(posedge clk)
+        if (counting)
+            clk_edges++;
+
+    always @(posedge ring_clk)
+        if (counting)
+            ring_edges++;
+
+`ifdef WHITE_BOX
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_edges
+        always @(posedge dut.u_solve.g_lane[lane].u_lane.lane_clk)
+            if (counting)
+                lane_edges[lane]++;
+    end
+
+    always @(posedge dut.u_config.table_clk)
+        if (counting)
+            table_edges++;
+
+    always @(posedge dut.u_ring.held_clk)
+        if (counting)
+            held_edges++;
+`endif
+
+    // Counts over the given clk cycles. Open gates pass every edge of their
+    // clock, closed ones none.
+    task automatic count_gated_edges(input int cycles, input bit gates_open, input string what);
+        clk_edges = 0;
+        ring_edges = 0;
+        for (int lane = 0; lane < LANES; lane++)
+            lane_edges[lane] = 0;
+        table_edges = 0;
+        held_edges = 0;
+        counting = 1'b1;
+        wait_cycles(cycles);
+        counting = 1'b0;
+        if (clk_edges != cycles)
+            fail($sformatf("bench: %0d clk edges counted in %0d cycles", clk_edges, cycles));
+`ifdef WHITE_BOX
+        for (int lane = 0; lane < LANES; lane++)
+            if (lane_edges[lane] != (gates_open ? clk_edges : 0))
+                fail($sformatf("%s: lane %0d clock passed %0d of %0d clk edges", what, lane, lane_edges[lane], clk_edges));
+        if (table_edges != (gates_open ? clk_edges : 0))
+            fail($sformatf("%s: threshold table clock passed %0d of %0d clk edges", what, table_edges, clk_edges));
+        if (held_edges != (gates_open ? ring_edges : 0))
+            fail($sformatf("%s: ring update clock passed %0d of %0d ring_clk edges", what, held_edges, ring_edges));
+        $display("NOTE %s: %0d clk and %0d ring_clk edges, lane clocks %0d %0d %0d %0d, table clock %0d, update clock %0d",
+                 what, clk_edges, ring_edges, lane_edges[0], lane_edges[1], lane_edges[2], lane_edges[3],
+                 table_edges, held_edges);
+`else
+        $display("NOTE %s: %0d clk edges, gated clocks not counted without WHITE_BOX", what, clk_edges);
+`endif
+    endtask
 
     // =========================================================================
     // Sequencing tasks
@@ -701,6 +776,24 @@ module lublin_cfar_tb;
         wait_done(60000, "targets beside the edge columns");
     endtask
 
+    // Whole-tile rate of the last tile, run with input always valid and output
+    // always ready. The bound is the tile time of the specification, section
+    // 3.9, plus 52 cycles. The last record leaves P + 1 = 52 cycles after the
+    // last beat issues, and the first beat may be accepted up to 8 cycles
+    // ahead of its issue, which the last beat's own frame covers.
+    task automatic whole_tile_rate(input int records, input int start);
+        int rows;
+        int tile_cycles;
+        int bound;
+        rows = records / 512;
+        tile_cycles = tile_end_cycle - start;
+        bound = (rows + 12) * 1024 + 24 + 52;
+        $display("NOTE whole-tile rate: %0d rows, %0d cycles from the first beat to the last record, %0d cycles per 1000 records",
+                 rows, tile_cycles, (tile_cycles * 1000 + records / 2) / records);
+        if (tile_cycles > bound)
+            fail($sformatf("a tile of %0d rows took %0d cycles to its last record, more than %0d", rows, tile_cycles, bound));
+    endtask
+
     // -------------------------------------------------------------------------
     // workload: sustained rate and whole-tile rate
     // -------------------------------------------------------------------------
@@ -730,6 +823,7 @@ module lublin_cfar_tb;
         $display("FIGURE cycles_per_kpixel %0d", (measured * 1000 + 2048) / 4096);
         if (measured > 2 * 4096)
             fail($sformatf("8 rows took %0d cycles, more than 2 cycles a record", measured));
+        whole_tile_rate(record_count(0), first_accept_cycle);
 
         // Two short tiles back to back
         short_rows = record_count(1) / 512;
@@ -1253,6 +1347,80 @@ module lublin_cfar_tb;
         end
     endtask
 
+    // -------------------------------------------------------------------------
+    // scan_clock: reset bypass in test mode, gated clocks with scan_en high
+    // -------------------------------------------------------------------------
+
+    task automatic run_scan_clock();
+        load_idle(CFG_A, "load A");
+
+        // A record waits when the pin falls, and the bypassed reset must
+        // withdraw it before the next edge.
+        test_mode = 1'b1;
+        valid_percent = 100;
+        ready_percent = 100;
+        send_entry(0);
+        expect_entry(0);
+        wait_records(300, 60000, "tile in test mode");
+        ready_percent = 0;
+        wait_cycles(8);
+        if (rec_valid_seen !== 1'b1)
+            fail("bench: no record waiting when the reset falls in test mode");
+        core_reset(4);
+        wait_cycles(4);
+
+        load_idle(CFG_A, "load A after the reset in test mode");
+        ready_percent = 100;
+        send_entry(1);
+        expect_entry(1);
+        wait_done(60000, "tile in test mode");
+        wait_cycles(100);
+        count_gated_edges(512, 1'b0, "idle in test mode");
+
+        // Scan mode with both resets high. A stitched netlist shifts here, so
+        // no port is judged until both resets have acted.
+        live_from = NEVER;
+        ready_percent = 0;
+        scan_en = 1'b1;
+        wait_cycles(4);
+        count_gated_edges(512, 1'b1, "scan_en high");
+
+        // Back to functional mode through both resets
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        wait_cycles(4);
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        repeat (6) @(ring_done);
+        ring_rst_n = 1'b1;
+        repeat (4) @(ring_done);
+        @(core_done);
+        rst_n = 1'b1;
+        wait_cycles(4);
+
+        load_idle(CFG_A, "load A after scan mode");
+        ready_percent = 100;
+        send_entry(2);
+        expect_entry(2);
+        wait_done(60000, "tile after scan mode");
+        wait_cycles(100);
+        count_gated_edges(512, 1'b0, "idle after scan mode");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // square_tile: whole-tile rate of one 512-row tile
+    // -------------------------------------------------------------------------
+
+    task automatic run_square_tile();
+        load_idle(CFG_C, "load C");
+        valid_percent = 100;
+        ready_percent = 100;
+        send_entry(0);
+        expect_entry(0);
+        wait_done(600000, "square tile");
+        whole_tile_rate(record_count(0), first_accept_cycle);
+    endtask
+
     // =========================================================================
     // Main
     // =========================================================================
@@ -1272,10 +1440,11 @@ module lublin_cfar_tb;
         $readmemh({prefix, "_index.hex"}, index_memory);
 
         case (test_name)
-            "workload":   limit_cycles = 250000;
-            "config":     limit_cycles = 600000;
-            "sweep_core": limit_cycles = 400000;
-            default:      limit_cycles = 250000;
+            "workload":    limit_cycles = 250000;
+            "config":      limit_cycles = 600000;
+            "sweep_core":  limit_cycles = 400000;
+            "square_tile": limit_cycles = 700000;
+            default:       limit_cycles = 250000;
         endcase
         fork
             begin
@@ -1287,18 +1456,20 @@ module lublin_cfar_tb;
 
         start_resets(test_name == "sweep_both");
         case (test_name)
-            "scenes":     run_scenes();
-            "workload":   run_workload();
-            "stalls":     run_stalls();
-            "stream":     run_stream();
-            "config":     run_config();
-            "ring":       run_ring();
-            "core_reset": run_core_reset();
-            "ring_reset": run_ring_reset();
-            "sweep_core": run_sweep_core();
-            "sweep_ring": run_sweep_ring();
-            "sweep_both": run_sweep_both();
-            default:      fail({"unknown test ", test_name});
+            "scenes":      run_scenes();
+            "workload":    run_workload();
+            "stalls":      run_stalls();
+            "stream":      run_stream();
+            "config":      run_config();
+            "ring":        run_ring();
+            "core_reset":  run_core_reset();
+            "ring_reset":  run_ring_reset();
+            "sweep_core":  run_sweep_core();
+            "sweep_ring":  run_sweep_ring();
+            "sweep_both":  run_sweep_both();
+            "scan_clock":  run_scan_clock();
+            "square_tile": run_square_tile();
+            default:       fail({"unknown test ", test_name});
         endcase
 
         wait_cycles(500);
