@@ -14,16 +14,30 @@ spine and the north band. Signals use Metal1 to TopMetal1. TopMetal2 is
 free for the chip grid. The outline is derived in the specification from
 the measured cell and macro area at 53% utilization, 1.2 wide per 1 tall.
 
+The figures of these notes come from the layout of run 04 (layout scripts
+of commit ``d26bb4c``, RTL of commit ``7e352b2``) and its sign-off. The
+layout listing (``doc/layout_listing.rst``) gives every pin, supply strap,
+scan chain and tied macro pin of that layout. It is generated from the
+routed DEF by ``scripts/layout_listing.py``, which refuses a layout whose
+pins, straps or chains differ from the pin order and the stitch report.
+
 2 Pins
 ======
+
+Signal pins lie on the north and west edges only, in the order of the
+stream switch, which is kept in ``flow/pin_order.txt`` and read by the pin
+script. The outline and the pin positions are set by script, so they do
+not change between runs. Every pin is a shape 0.30 um wide and 1.50 um
+deep that touches the die edge, on Metal2 at the north edge and on Metal3
+at the west edge. Pins of a group are 6.72 um apart, two steps of a
+3.36 um grid that is on track for both the 0.42 um and the 0.48 um pitch.
+The centre of every pin is listed in the layout listing, section 1.
 
 2.1 North edge
 --------------
 
-The stream pins are placed along the north edge in the order of the
-stream switch, west to east, on a 6.72 um pitch (two steps of a 3.36 um
-grid that is on track for both the 0.42 um and the 0.48 um pitch). The
-order is kept in ``flow/pin_order.txt``, which the pin script reads.
+The stream groups are centred on the first and the third quarter of the
+core width, and the core clock and reset on its middle.
 
 .. table:: North edge, west to east
 
@@ -41,7 +55,9 @@ order is kept in ``flow/pin_order.txt``, which the pin script reads.
 -------------
 
 The ring and scan pins are placed on the west edge, north to south, near
-the ring unit at the west end of the north band.
+the ring unit at the west end of the north band. The ring group starts
+about 20 um below the top of the core, and the scan group follows about
+20 um below the ring group.
 
 .. table:: West edge, north to south
 
@@ -56,38 +72,138 @@ the ring unit at the west end of the north band.
 3 Clocks and resets
 ===================
 
-``clk`` and ``ring_clk`` are asynchronous. The chip must deliver ``clk``
-at 117.5 MHz and ``ring_clk`` at 20 MHz in functional mode, and both at
-25 MHz in scan shift. The port budgets are counted from the mean arrival
-of the clock at the block's registers, so the chip's clock tree should
-balance to that arrival. Both resets are asynchronous pins that the block
-synchronizes on both edges. Their minimum lengths are given in the
-interface document, section 5.
+3.1 Clocks
+----------
+
+``clk`` and ``ring_clk`` are asynchronous in every mode. The chip must
+deliver them at the frequencies below. The port budgets of section 3.2 are
+counted from the mean arrival of each clock at the block's registers, so
+the chip's clock tree should balance to the insertion delays listed, which
+are the mean arrivals in the sign-off of run 04. The port registers of
+``clk`` lie within 0.095 ns of that mean at the slow corner.
+
+.. table:: Clocks
+
+   ============  ==========  ==========  ====================================
+   Clock         Functional  Scan shift  Insertion delay, slow / typ / fast
+   ============  ==========  ==========  ====================================
+   ``clk``       117.5 MHz   25 MHz      1.550 / 0.977 / 0.656 ns
+   ``ring_clk``  20 MHz      25 MHz      0.969 / 0.613 / 0.402 ns
+   ============  ==========  ==========  ====================================
+
+3.2 Port budgets
+----------------
+
+The chip's path to an input may take the input budget below, counted from
+the launching clock edge at the block's mean arrival. The path from an
+output to the chip's capturing register, setup included, may take the
+output budget. Minimum delays are 0 ns, so an input must hold until the
+mean arrival of the clock that samples it. In scan shift every port has a
+budget of 10 ns, a quarter of the 40 ns period.
+
+.. table:: Functional port budgets
+
+   ============================================================  ============  =======  =======
+   Ports                                                         Clock         Input    Output
+   ============================================================  ============  =======  =======
+   ``pix_valid``, ``pix_data``, ``pix_first``, ``pix_last``      ``clk``       3.4 ns   --
+   ``rec_ready``                                                 ``clk``       3.4 ns   --
+   ``pix_ready``                                                 ``clk``       --       3.8 ns
+   ``rec_valid``, ``rec_data``, ``rec_first``, ``rec_last``      ``clk``       --       3.8 ns
+   ``scan_in[7:0]``, ``scan_en``, ``test_mode``                  ``clk``       2.13 ns  --
+   ``scan_out[7:0]``                                             ``clk``       --       2.13 ns
+   ``ring_din``, ``ring_load``                                   ``ring_clk``  20 ns    --
+   ``ring_dout``                                                 ``ring_clk``  --       20 ns
+   ``scan_in[8]``                                                ``ring_clk``  12.5 ns  --
+   ``scan_out[8]``                                               ``ring_clk``  --       12.5 ns
+   ============================================================  ============  =======  =======
+
+``rec_ready`` is the one stream input without a pin flip-flop. It loads
+the output register directly, and its path is timed with the 3.4 ns
+budget above. The reset pins are asynchronous and have no budget.
+
+3.3 Resets and power-up
+-----------------------
+
+Both resets are asynchronous pins that the block asserts and releases
+through two-flip-flop synchronizers on their own clocks. Assertion is
+synchronized as well, so a reset acts only while its clock runs, at the
+second rising edge after the pin falls. At power-up the outputs of a
+domain are unknown until then. Each reset must be low for at least 4
+cycles of its own clock, as the interface document, section 5, states. At
+power-up the chip must keep the order below.
+
+1. Start both clocks with both reset pins low.
+2. Hold ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles (200 ns at
+   20 MHz). Hold ``rst_n`` low for at least 4 ``clk`` cycles, and until
+   ``ring_rst_n`` has been low for those 4 ``ring_clk`` cycles. The
+   releases may then come in either order.
+3. Shift a configuration frame into the ring and load it (interface
+   document, section 4), because the detector is disabled after a core
+   reset.
+
+The ring's update registers have no reset. A core that leaves its reset
+before the ring reset has cleared the ring's request can copy unknown
+update registers, which the four-state reset simulation of the
+synthesized netlist shows (Lublin-CFAR verification, section 9.4).
 
 4 Power
 =======
 
 The supplies are VDD and VSS, both at 1.2 V nominal. The block's supply
-pins are its vertical TopMetal1 straps, 4 um wide, one pair every 75.6 um.
+pins are its vertical TopMetal1 straps, 4 um wide, one pair every 75.6 um,
+which run over almost the whole height of the die. Their positions are
+listed in the layout listing, section 2. Nothing of the block lies on
+TopMetal2.
+
 The chip grid is expected to run horizontal TopMetal2 straps over the
 block and to join each TopMetal1 strap of its net where it crosses. The
-static drop limit of 2.5% per rail is the block's own share, measured from
-those crossings with one TopMetal2 strap per net every 100 um (VDD at
-25 um plus multiples of 100 um from the south edge, VSS at 75 um plus
-multiples of 100 um). The chip grid's own drop comes on top of it and is
-the chip's to budget. ``scripts/power_sources.py`` writes these feed points
-for the sign-off configuration.
+static drop limit of 2.5% per rail is the block's own share, measured with
+ideal supplies at those crossings for the chip grid below.
+``scripts/power_sources.py`` writes these feed points for the sign-off
+configuration, from the pitch and offsets set at its head.
+
+.. table:: Chip grid assumed by the drop analysis
+
+   ===========  ==========  ==================================  ===========
+   Net          Layer       Straps, y from the south die edge   Feed points
+   ===========  ==========  ==================================  ===========
+   VDD          TopMetal2   25 um plus multiples of 100 um      570
+   VSS          TopMetal2   75 um plus multiples of 100 um      570
+   ===========  ==========  ==================================  ===========
+
+The drop of run 04 was found on the activity of the workload run at the
+typical corner, where the block draws 87.8 mW. The results are listed
+below.
+
+.. table:: Static drop of run 04
+
+   ====  ================  ==================
+   Net   Worst drop        Limit
+   ====  ================  ==================
+   VDD   0.772 mV, 0.064%  30 mV, 2.5%
+   VSS   0.567 mV, 0.047%  30 mV, 2.5%
+   ====  ================  ==================
+
+The chip grid's own drop comes on top of these figures and is the chip's
+to budget. A chip grid with another pitch or fewer crossings needs the
+analysis repeated with its own feed points.
 
 5 Scan
 ======
 
-Every flip-flop outside the macros is a scan flip-flop. Chains never mix
-clock domains, so no lockup latch is needed. Chains 0 to 7 run on ``clk``
-and chain 8 on ``ring_clk``. With ``test_mode`` at 1 the reset
-synchronizers are bypassed, so both resets are controlled from their pins.
-No chain ends on the first stage of a synchronizer, and each ends on a
-flip-flop with a reset, so its output is known after reset. The chain
-lengths of the layout of run 04 are listed below.
+5.1 Chains
+----------
+
+Every flip-flop outside the macros is a scan flip-flop, and the chains are
+stitched by location after placement. Chains never mix clock domains, so
+no lockup latch is needed. Chains 0 to 7 run on ``clk`` and chain 8 on
+``ring_clk``. No chain ends on the first stage of a synchronizer, and each
+ends on a flip-flop with a reset, so its output is known after reset. No
+chain output is inverted. The chain lengths of the layout of run 04 are
+listed below, from the stitch report (``scan_chains.rpt``). The layout
+listing, section 3, gives the first and the last register of each chain
+as traced in the routed DEF, where every length equals the report's.
 
 .. table:: Scan chains
 
@@ -111,9 +227,239 @@ Schaltungsentwurfs", 1982, section 3.5), with edge-triggered mux-scan
 flip-flops in place of level-sensitive latches. The macros are not in the
 chains, and their BIST ports are tied inactive.
 
+5.2 Test mode and scan enable
+-----------------------------
+
+``test_mode`` and ``scan_en`` select the modes below. Only the functional
+and the shift mode have constraints and are signed off.
+
+.. table:: Modes
+
+   ==========  =============  ===========  ===========================  ==================  ===================
+   Mode        ``test_mode``  ``scan_en``  Clocks                       Resets              Clock gates
+   ==========  =============  ===========  ===========================  ==================  ===================
+   Functional  0              0            117.5 MHz and 20 MHz         through the         follow their
+                                                                        synchronizers       enables
+   Shift       1              1            both 25 MHz                  straight from the   held open
+                                                                        pins, held high
+   Capture     1              0            pulses from the tester       straight from the   follow their
+                                                                        pins                enables
+   ==========  =============  ===========  ===========================  ==================  ===================
+
+A test starts with ``test_mode`` at 1, and ``test_mode`` stays at 1 through
+every shift and capture. With ``test_mode`` at 1 the reset pins drive the
+asynchronous resets of the flip-flops directly, so both must be held high
+while the chains shift, or every flip-flop with a reset is cleared.
+``scan_en`` at 1 selects the scan input of every flip-flop and holds every
+clock gate open, so each flip-flop of a chain takes every shift edge. All
+nine chains shift side by side, chains 0 to 7 on ``clk`` and chain 8 on
+``ring_clk``, and the first bit of a pattern appears on ``scan_out[n]``
+after as many shifts as chain *n* is long. For a capture ``scan_en`` falls
+to 0 and the clocks are pulsed, then ``scan_en`` returns to 1 for the next
+shift.
+
+The reset synchronizers are in the chains, so their content after a test is
+arbitrary. To leave test mode, the chip must hold both reset pins low with
+``scan_en`` at 0 and ``test_mode`` still at 1 for at least 4 cycles of each
+clock, so that the synchronizers fill with the reset, then set
+``test_mode`` to 0 and release the resets as at power-up (section 3.3).
+Switching ``test_mode`` while a reset pin is high hands that reset to the
+arbitrary content of its synchronizer. The macros
+are clocked by ``clk`` through every shift, and their enables and addresses
+come from scan flip-flops, so the memories are read and written at random
+while the chains shift. Their contents are lost, and the read-data
+registers behind them capture values that test generation must treat as
+unknown.
+
+5.3 Macro BIST pins
+-------------------
+
+Each SRAM macro has a BIST port beside its functional port. The block does
+not use it, and none of its pins reaches the block's boundary. The
+wrappers tie the macro inputs as listed below, and every tied pin is driven
+by a tie cell of its own. The layout listing, section 4, counts them.
+
+.. table:: Tied macro inputs
+
+   ==================================================  ========  ===========================================
+   Pins                                                Value     Effect
+   ==================================================  ========  ===========================================
+   ``A_BIST_EN``                                       0         the macro takes its functional port
+   every other ``A_BIST_*`` input                      0         BIST port idle
+   ``A_BM``                                            all 1     every bit of a word is written
+   ``A_DLY``                                           1         internal timing as the kit recommends
+   ``A_DIN`` bits above each sum field                 0         the column sums and the column delay store
+                                                                 fields narrower than 32 bits
+   ==================================================  ========  ===========================================
+
+The memories can therefore be tested only through the functional port,
+by the functional logic, and no memory test is part of this block.
+
 6 Hand-off views
 ================
 
-The hand-off views are built by ``make`` into ``build/handoff/``: the GDS,
-the LEF abstract, Liberty views at the slow, typical and fast corners, the
-routed netlist, SPEF and the constraints of both modes.
+The hand-off views are built into ``build/handoff/``. ``make handoff`` runs
+the layout flow through GDS and then builds them, and ``make
+handoff-views`` builds them from a results folder that is already there,
+named by ``HANDOFF_FROM`` (the base run by default), into the folder named
+by ``HANDOFF``. ``make handoff-check`` reads every view back as the chip
+would and writes ``check.txt`` beside them. Its results for the layout of
+run 04 are given in the run record ``runs/handoff_views.rst``.
+
+6.1 Views
+---------
+
+Every view belongs to one routed layout. The files and the corner of
+each are listed below.
+
+.. table:: Hand-off views
+
+   =============================  =====================================================  ====================================
+   File                           Content                                                Corner
+   =============================  =====================================================  ====================================
+   ``lublin_cfar.gds``            layout with the SRAM macros merged                     --
+   ``lublin_cfar.lef``            abstract with pins, obstructions on Metal1 to          --
+                                  TopMetal1, nothing on TopMetal2
+   ``lublin_cfar.v``              routed netlist                                         --
+   ``lublin_cfar_pg.v``           routed netlist with VDD and VSS, fill cells and        --
+                                  antenna diodes
+   ``lublin_cfar.spef``           parasitics of the routed layout                        the one RC corner of the kit's
+                                                                                         extraction rules
+   ``lublin_cfar_func.sdc``       functional constraints                                 --
+   ``lublin_cfar_shift.sdc``      scan shift constraints                                 --
+   ``lublin_cfar_slow.lib``       timing model, functional mode                          slow cells, 1.08 V, 125 C
+   ``lublin_cfar_typ.lib``        timing model, functional mode                          typical cells, 1.20 V, 25 C
+   ``lublin_cfar_fast.lib``       timing model, functional mode                          fast cells, 1.32 V, -40 C
+   ``lublin_cfar_sky130.v``       sky130 reference netlist of the same RTL               --
+   ``lublin_cfar_traces.txt``     record traces of the reference against the routed      --
+                                  netlist
+   ``pin_order.txt``              pin order of section 2                                 --
+   =============================  =====================================================  ====================================
+
+The constraints are those of ``flow/constraints/``, with the port budgets
+resolved against the clock arrival of this layout. Each port delay
+therefore names a reference register near the mean arrival, as section 3.2
+describes. The port drive (``sg13g2_buf_4``) is kept without a library
+name, so that the constraints read at every corner. At the fast corner
+the SRAM macros are timed at -55 C, the fast corner of their own views.
+
+6.2 Corners
+-----------
+
+The kit's extraction rules have one RC corner, so one SPEF is handed over.
+The three models differ only in their cell corner. Each was written in a
+session that loaded only that corner's cell and SRAM libraries, on the
+handed SPEF and the functional constraints without the port drive, which
+would otherwise add the clock port's driver to every arc. A model of the
+shift mode is not written. Scan shift is timed from the netlist, the SPEF
+and ``lublin_cfar_shift.sdc``. The use of each model is given below.
+
+.. table:: Use of the timing models
+
+   ========================  =============================================
+   Model                     Use
+   ========================  =============================================
+   ``lublin_cfar_slow.lib``  setup of the ports, both clocks
+   ``lublin_cfar_fast.lib``  hold of the ports, both clocks
+   ``lublin_cfar_typ.lib``   power and typical timing
+   ========================  =============================================
+
+Sign-off extracts the layout itself, with the same rules and cut
+resistances, and scales every capacitance by 1.12 at the slow corner and
+by 0.88 at the fast one. The handed SPEF carries no such factor. Its total
+capacitance lies within sign-off's spread, and the slacks it gives differ
+from sign-off's by the amounts in the run record, for run 04 up to
++0.18 ns of setup at the slow corner and +0.022 ns of hold at the fast
+one. A chip that wants sign-off's guard band must add it itself.
+
+6.3 Timing with the models
+--------------------------
+
+The setup and hold constraints of the inputs already hold the block's own
+on-chip variation, 0.95 early and 1.05 late. The clock-to-output arcs hold
+none. The block's instance must therefore be timed with the same derates
+on cell and net delays as the block's constraints set, and with no derate
+on timing checks (``-cell_check``). Timed so, the models gave the block's
+own port slacks within 3 ps at all three corners (run 04). Clock
+uncertainty is not in the models, so the chip's own applies. Every arc is
+referred to the block's clock pin and includes the block's clock tree,
+whose earliest and latest register arrivals the models give as clock tree
+paths.
+
+``rst_n`` and ``ring_rst_n`` are bounded in the block by one period of
+their clock (8.51 ns and 50 ns) without clock latency. The models turn
+these bounds into setup checks against the clock pin, which credit the
+pin's path with the block's clock tree latency, and are looser than the
+block's own bound by 0.3 to 1.3 ns. The chip must not time these two pins by the
+models. Their path to the first synchronizer stage takes at most 0.47 ns
+at the slow corner, setup included (run 04), and the chip's own bound must
+leave that time to it.
+
+6.4 Read-back check
+-------------------
+
+``make handoff-check`` fails on a missing or unreadable view and on any
+comparison outside its margin. The comparisons are listed below.
+
+.. table:: Read-back of the views
+
+   =============================  ==========================================  ===================================
+   View                           Compared with                               Margin
+   =============================  ==========================================  ===================================
+   GDS                            die outline, port labels, TopMetal2 empty   0.001 um
+   LEF                            die outline, ``pin_order.txt`` (edge and    0.001 um
+                                  order), supply straps, obstruction layers
+   netlist with supply pins       netlist, supply pins of every instance      exact
+   sky130 reference               ports of the routed netlist                 exact
+   timing models                  port slacks of the block at the same        0.010 ns
+                                  corner
+   netlist, SPEF and constraints  sign-off, on sign-off's own parasitics      0.005 ns
+   netlist, SPEF and constraints  sign-off's spread of parasitics             0.005 ns outside it
+   =============================  ==========================================  ===================================
+
+The models are compared port by port. Each port gets a delay of 0 from
+the edge of its own clock at the pin and the 10 fF load of the
+constraints, in a session of the block (netlist, SPEF, constraints) and in
+a session of the model in a wrapper. A model is exact at its table points
+and linear between them. Its load axis starts at the pin's own
+capacitance (1 to 67 fF), and the 10 fF of the constraints falls in the
+first step, up to 23 to 180 fF, over which a port's delay rises by up to
+0.68 ns at the slow corner. The largest difference found was 2.3 ps
+(run 04). The margin of 0.010 ns is four times that, and less than a third
+of the 0.034 ns by which a 5% derate moves the shortest clock-to-output
+arc (0.67 ns at the fast corner), the smallest fault that the comparison
+must show.
+
+The netlist, SPEF and constraints are timed at the slow and fast corners
+in both modes, one corner a session. On sign-off's own parasitics they
+must give sign-off's worst slacks within 0.005 ns, which leaves room only
+for the reference register of the port budgets, chosen afresh by each
+timing session among registers that arrive within a few ps of each other.
+On the handed SPEF the slacks must lie between those that sign-off's own
+extraction gives at its two ends (scaled by 0.88 and by 1.12) at the same
+cell corner, so the handed parasitics stay inside the spread that sign-off
+allows for its extraction.
+
+7 Known limitations
+===================
+
+The limitations below concern the chip. Each was either left unchecked or
+is a property of the block that the chip must allow for.
+
+- Only the functional and the shift mode are constrained and signed off.
+  A capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no
+  constraints of its own.
+- The chains exist only in the netlists after placement. The RTL ties
+  ``scan_out`` low, so an RTL model of the block cannot shift. The chain
+  order and lengths change whenever the block is placed again, and the
+  layout listing must then be generated again.
+- The macros have no test access from the block's pins, lose their
+  contents in scan shift, and give unknown values at capture (section 5.2).
+- The ring's update registers have no reset. The configuration is known
+  only after the first load, and the power-up order of section 3.3 must be
+  kept.
+- The outputs of each domain are unknown from power-up until the second
+  rising edge of its clock with its reset pin low.
+- The drop figures are static and assume the chip grid of section 4.
+  Dynamic drop, electromigration and metal density were not checked, and
+  the sign-off DRC leaves out the kit's extra rules.

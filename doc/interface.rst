@@ -82,20 +82,20 @@ follow the tile format.
 
 .. table:: Pixel stream cases
 
-   ======================================  ==============================================================
-   Case                                    Outcome
-   ======================================  ==============================================================
-   Beat without ``pix_first`` while idle   Accepted and discarded.
-   ``pix_first`` inside a tile             Ignored. The beat is an ordinary beat of the current tile.
-   ``pix_first`` and ``pix_last`` on one   A tile of one row. The beat is column 0 to 3, and the row is
-   beat                                    completed with pixels of value 0.
-   ``pix_last`` before a row's last beat   The row is completed with pixels of value 0, which give records
-                                           as received pixels do. The tile holds that row.
-   Beat during a flush                     Not accepted. ``pix_ready`` is low until the flush ends.
-   Detector disabled while idle            No tile starts. ``pix_ready`` is low.
-   Detector disabled inside a tile         The tile and its flush finish. No new tile starts.
-   Pixel of value 0                        Taken as 1. Its log-intensity is LC[0] = 102, as for 1.
-   ======================================  ==============================================================
+   ==============================================  ===============================================================
+   Case                                            Outcome
+   ==============================================  ===============================================================
+   Beat without ``pix_first`` while idle           Accepted and discarded.
+   ``pix_first`` inside a tile                     Ignored. The beat is an ordinary beat of the current tile.
+   ``pix_first`` and ``pix_last`` on one beat      A tile of one row. The beat is column 0 to 3, and the row is
+                                                   completed with pixels of value 0.
+   ``pix_last`` before a row's last beat           The row is completed with pixels of value 0, which give records
+                                                   as received pixels do. The tile holds that row.
+   Beat during a flush                             Not accepted. ``pix_ready`` is low until the flush ends.
+   Detector disabled while idle                    No tile starts. ``pix_ready`` is low.
+   Detector disabled inside a tile                 The tile and its flush finish. No new tile starts.
+   Pixel of value 0                                Taken as 1. Its log-intensity is LC[0] = 102, as for 1.
+   ==============================================  ===============================================================
 
 3 Record stream
 ===============
@@ -169,8 +169,10 @@ The core copies the configuration only while no tile is in the solver
 section, which runs from the unit that forms the cumulants to the threshold
 unit. A tile enters that section with its first cell at the cumulant unit and
 leaves it with its last record at the threshold unit. Every record of a tile
-therefore uses one configuration. A transfer opened during a tile completes
-after the tile's last record has left the threshold unit.
+therefore uses one configuration. A transfer opened while a tile is in the
+solver section completes after the tile's last record has left the
+threshold unit. One that completes before the tile's first cell reaches
+the cumulant unit applies to the whole tile.
 
 .. table:: Ring cases
 
@@ -209,7 +211,8 @@ pipeline and handshake of the domain.
 At power-up both resets must be low, and ``rst_n`` must stay low until
 ``ring_rst_n`` has been low for 4 cycles of ``ring_clk``. The ring's
 request flip-flop is unknown until the ring reset acts, and a core that
-left its reset first would copy an unknown configuration.
+left its reset first would copy an unknown configuration. The order in
+which the two pins then rise is free.
 
 A core reset alone:
 
@@ -226,7 +229,9 @@ A ring reset alone:
 - clears the shift chain, the load flip-flop and the ring side of the
   handshake;
 - leaves the update registers and the core's configuration unchanged;
-- ends an open transfer. If the core has not yet copied, it does not copy.
+- ends an open transfer. If the core has not yet copied, it does not copy,
+  unless its tile lock ends within two ``clk`` cycles of the ring reset
+  acting.
 
 Ring input sampled at the first two ``ring_clk`` edges after ``ring_rst_n``
 rises is ignored, and ``ring_dout`` reads 0 until the chain has been
@@ -244,5 +249,140 @@ transfer. Records accepted then are complete.
 
 With ``test_mode`` and ``scan_en`` at 1, each chain shifts from
 ``scan_in[n]`` to ``scan_out[n]`` on its clock. Chains 0 to 7 are on ``clk``
-and chain 8 on ``ring_clk``. The chain lengths are listed in the integration
-notes.
+and chain 8 on ``ring_clk``. The chain lengths and the test protocol are
+given in the integration notes, sections 5.1 and 5.2.
+
+7 Requests that meet
+====================
+
+Where two requests can meet on one resource, the block either keeps them
+apart by its schedule or gives one of them priority. The outcomes below
+are those of the RTL. The last column of each table names the testbench
+runs (Lublin-CFAR verification, section 4) in which the case occurs, or
+in which both requests are active where the schedule keeps them apart.
+"None" marks a case that no run reaches.
+
+7.1 Record stall
+----------------
+
+Records wait in an output FIFO of 36 entries ahead of the output register.
+A beat issues to the pipeline only when the FIFO's free entries, less the
+records still due from beats already issued, are at least 4. This credit
+keeps an entry for every record due, so the FIFO never overflows.
+
+While ``rec_ready`` is low, the output register holds its record and the
+records that arrive collect in the FIFO. Beats are accepted as usual until
+the credit falls below 4. No beat then issues, the holding register keeps
+the last beat accepted, and ``pix_ready`` stays low. Once every record due
+has arrived, the FIFO holds 33 to 36 records. At the full rate at least 22
+records are due at any time, so the credit is at most 14, and at most
+three beats are accepted after ``rec_ready`` falls, the last of them
+waiting in the holding register. The first 1,539 processing beats of a tile yield
+no records. They need a credit of 4 as well but take none, so they pass at
+the full rate while at least four entries are free.
+
+When ``rec_ready`` rises, each record transferred frees an entry. The beat
+in the holding register issues at the first frame start after the credit
+has reached 4, and ``pix_ready`` is high again in the cycle after that
+issue.
+
+The cases of the FIFO and of the stream ports are listed below.
+
+.. list-table:: Output FIFO and stream cases
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Outcome
+     - Runs
+   * - Push and pop of the FIFO in one cycle
+     - Both take place, and the count is unchanged.
+     - scenes, stalls, core_reset, ring_reset
+   * - Push into an empty FIFO
+     - No pop in the same cycle, so a record reaches the output register at the edge after its push at the earliest.
+     - every run
+   * - Empty output register while ``rec_ready`` is low
+     - The next record is loaded into the register, and ``rec_valid`` rises.
+     - scenes, stalls
+   * - Push into a full FIFO
+     - Cannot occur, because of the credit.
+     - stalls (FIFO full)
+   * - ``rec_ready`` low until the FIFO is full
+     - ``pix_ready`` low, as above.
+     - stalls
+   * - Core reset during a transfer
+     - A transfer at either port in the two cycles after ``rst_n`` falls is a normal transfer (section 5). A beat taken then is discarded with its tile. A record offered but not taken when the reset acts is lost.
+     - core_reset for records, none for beats
+
+7.2 Configuration
+-----------------
+
+The cases below add to those of sections 4.2 and 5.
+
+.. list-table:: Configuration cases
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Outcome
+     - Runs
+   * - ``ring_load`` while a transfer is open
+     - Ignored, with busy bit 1. The update registers keep the frame of the open transfer.
+     - config, ring
+   * - ``ring_load`` held high
+     - A load is taken in the first ring cycle after each transfer closes. With no tile holding the copy, a transfer takes six ring cycles at the rates of section 1, so every sixth cycle loads.
+     - ring
+   * - ``ring_load`` and the first bit of the next frame at one edge
+     - Both are taken, so a frame may follow a load without a gap.
+     - none
+   * - Load while a tile is in the solver section
+     - The copy waits for the tile's last record (section 4.2).
+     - config, core_reset, ring_reset
+   * - Copy and the first cell of a tile at the cumulant unit in one cycle
+     - The tile locks first and runs under the previous configuration. The copy follows the tile's last record. A copy one cycle earlier applies to the whole tile.
+     - config
+   * - Last record of a tile and the first cell of the next tile
+     - Never in one cycle, because the next tile's first cell comes with its processing beat 1,539. A waiting copy is made between the two.
+     - config
+   * - Copy that disables the detector while the first beat of a tile is offered
+     - ``pix_ready`` in the cycle that follows the copy was set under the previous enable. A beat with ``pix_first`` taken at the end of that cycle still starts its tile, which runs to its end. No later tile starts.
+     - none
+   * - Load into the update registers while the core copies them
+     - Never, because a load is taken only while no transfer is open, and the core copies only inside one.
+     - every run
+
+7.3 Memories and solver lanes
+-----------------------------
+
+Each memory wrapper drives the macro's read enable as the inverse of its
+write enable, so a macro cycle is a read or a write, never both, and a
+write leaves the macro's read data at the last read. The beat schedule of
+the specification, section 3, gives every access its own cycle, and beats
+issue only at frame starts, at least 8 cycles apart. The requests below
+therefore never meet, and each row gives the order that keeps them apart.
+
+.. list-table:: Memory and lane cases
+   :header-rows: 1
+   :widths: 24 58 18
+
+   * - Resource
+     - Order of the requests
+     - Runs
+   * - Line store macros
+     - Reads of rows *r* - 25, *r'* - 8 and *r'* - 17 in cycles 1 to 3 after the issue, the write of row *r* in cycle 4, and the read of row *r''* - 12 in cycle 7, with the rows of the specification, section 3.3. The write of row *r* and the read of row *r* - 25 use one macro when *r* is a multiple of 4, at different addresses. No read of a beat addresses the row that the beat writes.
+     - scenes, workload
+   * - Column-sum macros, window and guard
+     - Column *j* of a beat is read in an even cycle and written back three cycles later. In between the macro serves the read of the next column and the write-back of the one before. A column is read again only in the next processing row, 128 beats later.
+     - every run
+   * - Column delay macro
+     - The read of column *k* - 25 falls on an even cycle and the write of column *k* on an odd one, at addresses modulo 64.
+     - every run
+   * - Solver lane, stage 0
+     - Entries to a lane are a multiple of 8 cycles apart, and a cell returns after 7, 14 and 21 cycles. Were they to meet, the new cell would take the stage and the returning cell would be lost, which an assertion in the RTL reports.
+     - every run, stalls
+   * - Threshold unit input
+     - One lane result a cycle, because the lanes leave in slot order two cycles apart. An assertion reports two.
+     - every run
+   * - Intake holding register
+     - A beat reaches it only when it is empty, because ``pix_ready`` is never high in two cycles in a row.
+     - every run
