@@ -8,7 +8,7 @@ Lublin-CFAR verification
 ===========
 
 The top-level testbench ``lublin_cfar_tb`` (``tb/lublin_cfar_tb.sv``) holds
-the block once, as ``dut``, and drives it only at its ports. It was written
+the block once, as ``dut``, and drives and judges it only at its ports. It was written
 from the specification and the interface document, and its expected records
 come from the bit-exact reference model ``model/cfar_model.py``. The model
 implements the arithmetic of the specification, section 2, and the tile
@@ -29,6 +29,12 @@ with ``BENCH FAIL`` after printing each miss as an ``ERROR`` line. A
 watchdog ends a run that exceeds its cycle budget. With ``+trace`` every
 transferred record is printed as ``TRACE <record> <first> <last>``, for the
 comparison of two netlists.
+
+Compiled with the macro ``WHITE_BOX``, the testbench also counts the edges
+of the block's gated clocks by hierarchical reference (section 3). Sign-off
+builds it without the macro, because its rules keep a testbench at the
+ports and it runs the testbench on flattened netlists, where those names do
+not exist. The simulator target of section 4.1 defines it.
 
 2 Case files
 ============
@@ -94,6 +100,10 @@ at the rising edge before.
                                            ``clk`` edge after ``rst_n`` falls to the second edge after it
                                            rises. Transfers at the first two edges are normal. The records
                                            still expected are dropped at the second edge.
+   Core reset in test mode                 With ``test_mode`` at 1 the pin acts at once. ``pix_ready`` and
+                                           ``rec_valid`` are low at the first falling edge after ``rst_n``
+                                           falls and while it stays low, and no transfer takes place at
+                                           the edge between.
    Ring chain                              The value sampled on ``ring_din`` at ring edge *k* is on
                                            ``ring_dout`` after edge *k* + 326, for samples from the third
                                            edge after the ring reset is released.
@@ -102,13 +112,51 @@ at the rising edge before.
    ======================================  ===================================================================
 
 Discarded beats while idle are not counted by the beats-a-frame check, as
-they never reach the intake holding register.
+they never reach the intake holding register. While ``scan_en`` is high the
+record-held check rests, and the scan_clock run offers no beat and takes no
+record, because a stitched netlist shifts its registers then.
+
+With ``WHITE_BOX`` defined, the scan_clock run also counts, over 512 cycles
+of ``clk``, the rising edges of the four lane clocks and of the threshold
+table clock against ``clk``, and those of the ring update clock against
+``ring_clk``. While the block is idle in functional mode every gated clock
+must pass no edge, and with ``scan_en`` at 1 every gated clock must pass
+every edge of its clock.
+
+The RTL holds two assertions, which the simulator checks at every rising
+``clk`` edge of every run. Each is disabled while the ``rst_n`` pin or the
+synchronized core reset is low, so it is active from the first edge after
+the core reset is released, and a random start value of the reset
+synchronizer cannot arm it. The assertions are listed below with the
+sign-off fault that makes each of them fire.
+
+.. table:: RTL assertions
+
+   ====================  ============================================  ==================================================
+   Module                Rule                                          Fault in ``tests/faults/``
+   ====================  ============================================  ==================================================
+   ``cfar_threshold``    At most one lane hands a result to the        ``lane_results_collide.patch``. Lanes 0 and 2, and
+                         threshold unit in a cycle                     lanes 1 and 3, take the cells of both their slots
+   ``cfar_solver_lane``  A cell entering a lane never meets a cell     ``lane_entry_meets_return.patch``. The cells of
+                         returning to stage 0                          slot 3 go to lane 0
+   ====================  ============================================  ==================================================
+
+Each fault stops every run of the testbench with its own assertion and no
+other message, and the sign-off fault check catches both. While the
+assertions waited for the synchronized reset alone, 22 of 55 runs from
+random start states (Verilator with ``+verilator+rand+reset+2``, eleven
+runs, seeds 1 to 5) failed the lane assertion at the first ``clk`` edge.
+With the reset pin added, all 120 runs from random start states pass
+(twelve runs, seeds 1 to 10).
 
 4 Runs
 ======
 
-The runs are listed below in the order of the sign-off list. Times are for
-Verilator on the RTL, in seconds of wall time.
+The runs are listed below in the order of the sign-off list, which holds
+the first twelve (``design.json``). The square_tile run is left out of it,
+because sign-off allows twelve runs and repeats each of them on netlists
+and mutants. Times are for Verilator on the RTL, in seconds of wall time,
+taken from the sign-off bench check of the working tree at 8.51 ns.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -121,52 +169,132 @@ Verilator on the RTL, in seconds of wall time.
    * - +test=scenes
      - Five tiles under A, C, HIGH, B and A: a bright target in the guard ring of row 12 (25 rows), clutter bands and ships (28 rows), extreme values (4 rows), one beat with ``pix_first`` and ``pix_last``, targets in columns 9 to 11 and 497 to 499 of the two interior rows (26 rows)
      - Every record against the model. The targets exceed their thresholds, so their decisions show the edge flag of each column at full rate
-     - 0.6
+     - 0.5
    * - +test=workload
      - Input always valid and output always ready. A 100-row tile with saturated and zero rows, then two 2-row tiles back to back
-     - Every record. ``FIGURE cycles_per_kpixel`` over rows 20 to 27, at most 2,000. Time between the first beats of the short tiles at most (*H* + 12) x 1,024 + 24 cycles, plus 7 because a beat is accepted up to 8 cycles before it issues. ``FIGURE tile_cycles_per_kpixel`` over both short tiles
-     - 0.7
+     - Every record. ``FIGURE cycles_per_kpixel`` over rows 20 to 27, at most 2,000. Whole-tile rate of the long tile (section 4.2). Time between the first beats of the short tiles at most (*H* + 12) x 1,024 + 24 cycles, plus 7 because a beat is accepted up to 8 cycles before it issues. ``FIGURE tile_cycles_per_kpixel`` over both short tiles
+     - 0.5
    * - +test=stalls
      - Bursty random ``pix_valid`` and ``rec_ready`` (0 to 100%, held 20 to 400 cycles), ``rec_ready`` low for 6,000 cycles from the last beat of a tile and at 1% for 2,000 more, a last tile with nothing after it
      - Every record once and in order, records held while not ready, no beat during the flush, every record of the last tile out
-     - 0.4
+     - 0.2
    * - +test=stream
      - Beats while idle, ``pix_first`` inside a tile, ``pix_last`` in mid-row and on the first beat of a row, detector disabled while idle and inside a tile
      - Idle beats taken and discarded, tiles as the model splits the stream, no beat taken for 3,000 cycles while disabled
-     - 0.4
+     - 0.2
    * - +test=config
      - Calibration tile. Load of B 30 cycles before the last record of a tile under A, load of C inside the next tile and of X while C waits. Load swept in steps of 6 cycles from 132 cycles before to 6 cycles after the first record, over 24 one-row tiles
      - Tile before the change all A and the tile after it all B, busy bit 1 for X, next tile under C. Each sweep tile wholly under the new or wholly under the previous configuration, the first step new, the last previous, no new one after a previous one
-     - 1.2
+     - 0.9
    * - +test=ring
      - Random shifting, ``ring_load`` held for 17 cycles after a frame, ring reset with ``ring_load`` high, a frame shifted from the first allowed cycle after a ring reset
      - Chain echo, first busy bit 0 and a 1 after every 0, tile under the chain content of the last taken load, detector still enabled after the reset, tile under C
-     - 0.2
+     - 0.1
    * - +test=core_reset
      - Core reset after 1,000 records of a tile while B waits, during intake, and during a flush stalled by ``rec_ready``. A beat offered from the first cycle after each release
      - Outcomes of the interface document, section 5: B copied after the reset, reset values without an open transfer, no stale record
-     - 0.3
+     - 0.2
    * - +test=ring_reset
      - Ring reset while B waits for the end of a tile, then a ring reset followed by a frame from the first allowed cycle
      - That tile and the next under A, busy bit 0 after the reset, the following tile under C
-     - 0.2
+     - 0.1
    * - +test=sweep_core
      - Core reset of 4 cycles at each cycle from 8 before to 56 after the load edge of B, a beat offered from the first cycle after the release
      - B or reset values, B at the first step and reset values at the last, no B after reset values, busy bit 0 at every load, sampled tiles under B
-     - 0.6
+     - 0.4
    * - +test=sweep_ring
      - Core reset and load of B, ring reset of 4 ring cycles at each ring cycle from 4 before to 10 after the load edge
      - Reset values at the first step and B at the last, no reset values after B, sampled tiles under B
-     - 0.2
+     - 0.1
    * - +test=sweep_both
      - First reset and every step at the minimum length of both resets, both pins falling together, from 4 ring cycles before to 10 after the load edge
      - Reset values at the first and last steps, tiles under B, busy bit 0
-     - 0.2
+     - 0.1
+   * - +test=scan_clock
+     - Load of A, then ``test_mode`` at 1: a core reset while a record of a tile waits, a tile, 512 idle cycles and 512 cycles with ``scan_en`` at 1 and both resets high. Both resets then fall, ``scan_en`` and ``test_mode`` return to 0, and a tile and 512 idle cycles follow
+     - Record withdrawn before the next edge, every record of the tiles in test mode and after scan mode. With ``WHITE_BOX``, the gated clock counts of section 3
+     - 0.1
+   * - +test=square_tile
+     - One 512-row tile under C, input always valid and output always ready
+     - Every record, whole-tile rate (section 4.2)
+     - 1.9
 
-All runs together take about 5 s of wall time. Each tile checked under B
-in the sweeps is a full one-row tile. The other sweep steps read the
-detector state from whether a beat without ``pix_first`` is taken within
-300 cycles.
+The twelve runs of the sign-off list take 3.5 s of processor time together.
+Each tile checked under B in the sweeps is a full one-row tile. The other
+sweep steps read the detector state from whether a beat without
+``pix_first`` is taken within 300 cycles.
+
+4.1 Simulator runs
+------------------
+
+``make simulation`` runs every run of the testbench in the simulator, in
+four states from unknown values and with ``WHITE_BOX`` defined. The runs
+are those of the sign-off list in ``design.json`` followed by square_tile,
+one after the other. Each writes its log to
+``build/verif/simulation/RUN.log``. A run passes on exit code 0 with a
+``BENCH PASS`` line and no ``BENCH FAIL``, and the target fails when any run
+does, after trying every run and naming those that failed. The settings
+are listed below.
+
+.. table:: Simulator target settings
+
+   ==================  ==========================================  ==========================================
+   Variable            Default                                     Use
+   ==================  ==========================================  ==========================================
+   ``SIM_RUNS``        the sign-off list, then ``square_tile``     Runs, by their ``+test=`` name
+   ``SIM_BENCH_ARGS``  ``-DWHITE_BOX``                             Further arguments of every run
+   ``SIM_THREADS``     4                                           Simulator threads
+   ``SIM_SEED``        1                                           Seed of every run
+   ``SIM_DIR``         ``build/verif``                             Folder of the logs
+   ==================  ==========================================  ==========================================
+
+The target was seen to fail in a scratch copy of the project with one
+expected record of the scenes run changed, with an unknown run name and
+with a testbench that does not compile. Its results on the working tree
+are given below, in seconds of wall time at four threads.
+
+.. table:: Results of make simulation
+
+   ===========  ====  ===========  ====  ===========  ====
+   Run          Time  Run          Time  Run          Time
+   ===========  ====  ===========  ====  ===========  ====
+   scenes       4     config       9     sweep_core   3
+   workload     4     ring         1     sweep_ring   1
+   stalls       2     core_reset   2     sweep_both   1
+   stream       2     ring_reset   1     scan_clock   1
+   square_tile  15
+   ===========  ====  ===========  ====  ===========  ====
+
+All thirteen runs pass, in 46 s together.
+
+4.2 Whole-tile rate
+-------------------
+
+The whole-tile rate is the time from the first accepted beat of a tile to
+the transfer of its last record, per 1,000 records, with ``pix_valid`` and
+``rec_ready`` always high. The workload and square_tile runs print it as a
+``NOTE whole-tile rate`` line, and fail a tile that takes longer than the
+tile time of the specification, section 3.9, plus 52 cycles. The last
+record leaves P + 1 = 52 cycles after the last beat issues, and the first
+beat may be accepted up to 8 cycles ahead of its issue, which the frame of
+the last beat covers. The figures below were measured in both Verilator and
+the simulator, which agree to the cycle.
+
+.. table:: Whole-tile rate
+
+   ======================  ===========  ==================  =================
+   Tile                    Run          Cycles, first beat  Cycles per 1,000
+                                        to last record      records
+   ======================  ===========  ==================  =================
+   100 rows                workload     114,764             2,241
+   512 rows                square_tile  536,652             2,047
+   ======================  ===========  ==================  =================
+
+Both tiles take exactly (*H* + 12) x 1,024 + 76 cycles, which meets the
+bound without margin. Each row adds 1,024 cycles, and each tile 12,364
+more, 12,312 of them for the flush. The two 2-row tiles of the workload run
+give 14,050 cycles per 1,000 records (``FIGURE tile_cycles_per_kpixel``),
+which the flush dominates.
 
 5 Coverage of the design review
 ===============================
@@ -217,6 +345,7 @@ The cases of the interface document are covered as listed below.
    Ring reset alone                                 ring_reset, sweep_ring
    Both resets at their minimum length              sweep_both
    Transfers just after ``rst_n`` falls             core_reset
+   Core reset with ``test_mode`` at 1               scan_clock
    ===============================================  ======================================
 
 7 Readings of the documents
@@ -244,8 +373,11 @@ The cases below are not exercised by the runs.
 
 - A tile of 4,095 rows without ``pix_last``, which takes about 4.2 million
   cycles.
-- Scan shift and ``test_mode``, which are held at 0. The chains are shifted
-  by the scan shift simulation of section 9.3 instead.
+- Scan shift, because the RTL has no chains and ties ``scan_out`` low. The
+  chains are shifted by the scan shift simulation of section 9.3. The
+  scan_clock run covers the reset bypass of ``test_mode``, and with
+  ``WHITE_BOX`` the test enable of every clock gate.
+- The ring reset with ``test_mode`` at 1.
 - The time from a load to the copy while idle is not measured against the
   stated 10 core cycles. The runs allow 10 ring cycles.
 
@@ -406,13 +538,32 @@ it with 12 wrong decisions.
    ``stage3_valid`` of a solver lane held at 1  The lane clock then never stops. A stopped lane holds no valid
    in the clock gate enable                     bit, its context entries are written only on entry, and the
                                                 threshold unit takes lane results only with their valid bit,
-                                                so the extra edges change nothing that is read
+                                                so the extra edges change nothing that is read. The idle
+                                                counts of the scan_clock run with ``WHITE_BOX`` catch it
    Test enable of a lane clock gate inverted    In functional mode the gate is open all the time, which is
                                                 the case above. With ``scan_en`` at 1 the gate follows the
-                                                lane, which the RTL cannot show, because its scan outputs are
-                                                tied low. Only a shift through the stitched chains can see
-                                                it (section 9.3)
+                                                lane, which no port of the RTL shows, because its scan
+                                                outputs are tied low. The scan_clock run with ``WHITE_BOX``
+                                                catches it, in the simulator target of section 4.1
    ===========================================  =============================================================
+
+The last two mutants were applied by hand to a copy of the RTL and run in
+the simulator with ``WHITE_BOX``. With the test enable of lane 0 inverted,
+the scan_clock run failed, because lane 0 passed none of 512 ``clk``
+edges with ``scan_en`` at 1 and all 512 while idle. With ``stage3_valid``
+held at 1 in the enable of every lane, every lane clock passed all 512
+edges while idle. Without ``WHITE_BOX`` the run passes with either mutant.
+
+The sign-off mutant check still counts the inverted test enable as a
+survivor. It builds the testbench without ``WHITE_BOX``, and it could not
+build it with the macro, because it simulates the RTL flattened, with every
+internal net renamed. With the macro defined in a scratch copy, its build
+stopped at the first reference (``Can't find definition of 'u_solve'``),
+and the sign-off design check failed the testbench for reaching inside the
+design. On the working tree the mutant check catches 29 of 30 mutants over
+all modules and 18 of 20 in control logic, as before the scan_clock run was
+added. Its survivors are the test enable of lane 0, the missing reset of
+``output_valid`` and ``beat_guard_active`` set on every issue.
 
 11 Clock report
 ===============
@@ -429,3 +580,39 @@ no register, when no insertion delay is found, or when a macro's clock is
 late. ``make clock-report`` runs it at the slow, typical and fast corners.
 On the layout of run 03 it fails for line store 1, whose clock is
 0.113 ns late at the slow corner.
+
+12 Equivalence
+==============
+
+``make equivalence`` proves the synthesized netlist equal to the RTL, and
+``make equivalence-layout`` a netlist of the layout. The proof leaves the
+unknown values of the RTL free, so a netlist must agree with every value
+that they could take. The reference written from the RTL may therefore hold
+no unknown value, undriven net, high impedance or full or parallel case,
+and the make step fails before the proof when the reference findings
+report one. The settings are listed in ``tools/README.rst``, section 4.
+
+The frozen RTL gave three such places. The head read of the output FIFO
+was unknown for a read index past its 36 entries, and the set-and-clear
+flip-flops of the configuration request and acknowledge had an unknown
+default. The change of the specification, section 7.1, removes them. The
+proofs below were run against the changed RTL at four threads, and the
+wall time covers the whole make step.
+
+.. table:: Equivalence results
+
+   ================================================  =========  ==========================================
+   Netlist                                           Wall time  Outcome
+   ================================================  =========  ==========================================
+   Synthesized from the changed RTL                  13 s       Equivalent, exit code 0
+   Synthesized from the frozen RTL                   12 s       Equivalent, exit code 0
+   Routed netlist of run 04 (``6_final.v``)          13 s       Equivalent, exit code 0
+   Synthesized from the RTL with the fault           88 s       No answer, exit code 2, so the step fails
+   ``lane_results_collide.patch``
+   ================================================  =========  ==========================================
+
+With the frozen RTL as the reference, the make step stops before the proof
+and prints the findings ``x MemRead in lublin_cfar`` and ``x Const in
+lublin_cfar``. The netlist with the planted fault shows that the proof can
+fail. It ends with no answer rather than a difference, which sign-off and
+this make step both count as a failure.
