@@ -42,6 +42,7 @@ LAYOUT_FILES_2_4_floorplan_pdn    := flow/pdn.tcl
 LAYOUT_FILES_3_3_place_gp         := flow/scan_stitch.tcl flow/resize.tcl flow/port_buffers.tcl
 LAYOUT_FILES_4_1_cts              := flow/sram_clocks.tcl flow/clock_tree.tcl
 LAYOUT_FILES_5_1_grt              := flow/global_route.tcl
+LAYOUT_FILES_5_3_fillcell         := flow/fill_rules.py
 
 LAYOUT_SECTIONS_1_synth              := Design|Macros and corners
 LAYOUT_SECTIONS_2_1_floorplan        := Floorplan
@@ -59,7 +60,7 @@ layout_inputs = $(if $(LAYOUT_FILES_$(1)),cat $(LAYOUT_FILES_$(1));) \
   $(if $(LAYOUT_SECTIONS_$(1)),$(call layout_sections,$(LAYOUT_SECTIONS_$(1)));) true
 
 .PHONY: layout-inputs
-layout-inputs: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+layout-inputs: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_WORK)/fill_rules.json
 	@mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_STAMPS)
 	@cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	@cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -71,6 +72,10 @@ layout-inputs: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	    echo $$sum > $(LAYOUT_STAMPS)/$(stage); \
 	  fi;)
 
+$(LAYOUT_WORK)/fill_rules.json: flow/fill_rules.py
+	@mkdir -p $(@D)
+	python3 flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@
+
 # =============================================================================
 # Flow stages
 # =============================================================================
@@ -79,7 +84,7 @@ layout-inputs: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 # taken as old, so dates alone never restart a stage.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) FILL_CONFIG=$(LAYOUT_WORK)/fill_rules.json \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc \
   $(addprefix -o ,$(LAYOUT_HOOKS) $(LAYOUT_CONFIG))
