@@ -131,6 +131,11 @@ export ROUTE_ADJUST_TOPMETAL1 = 0.0
 # the widest first to keep the instance count down.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# Metal fill on Metal1 to TopMetal1, for the kit's density rules. The rules
+# are written by flow/fill_rules.py into the work folder, and the make call
+# of the flow names them as FILL_CONFIG, since the platform sets its own.
+export USE_FILL = 1
+
 # =============================================================================
 # ECO
 # =============================================================================

@@ -4,7 +4,7 @@
 
 # Each macro's clock pin is asked to come SRAM_CLOCK_TARGET ahead of the
 # register tree, and the tree builder turns that into skew on the macro's
-# own branch (specification, section 4.3). An early macro clock gives the
+# own branch (specification, section 4.1). An early macro clock gives the
 # read path its time back and the macro inputs their hold, while the
 # address and write data have several ns to spare.
 set block [ord::get_db_block]
