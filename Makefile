@@ -57,24 +57,43 @@ ci-early: place
 
 FINAL := $(LAYOUT_RESULTS)/6_final
 
-.PHONY: signoff own-checks clock-report scan-sim reset-sim
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) --no-print-directory own-checks
+DECKS_CONFIG := signoff/lublin_cfar_decks.toml
+SIGNOFF_ARGS ?=
 
-own-checks: floorplan-check check-shared-rtl scan-sim reset-sim clock-report
+# The layout flow merges the GDS again on every call of finish, and the new
+# file carries a new date. The steps after sign-off therefore read the
+# finished files and never call finish, so that they see the signed-off GDS.
+.PHONY: signoff signoff-decks own-checks clock-report scan-sim reset-sim utilization
+signoff:
+	$(MAKE) --no-print-directory finish
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 8
+	$(MAKE) --no-print-directory signoff-decks
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-check
+
+# The kit's extra rules and the density rules, over an hour on this die
+signoff-decks: $(FINAL).gds
+	signoff run $(DECKS_CONFIG) --only drc -j 8
+
+own-checks: floorplan-check check-shared-rtl scan-sim reset-sim clock-report utilization
 	$(MAKE) --no-print-directory compare-traces TRACE_NETLIST=$(FINAL).v
 
-scan-sim: finish
+scan-sim: $(FINAL).v
 	scripts/scan_shift_sim.sh $(FINAL).v $(LAYOUT_REPORTS)/scan_chains.rpt
 
-reset-sim: finish
+reset-sim: $(FINAL).v
 	scripts/reset_sim.sh $(FINAL).v
 
-clock-report: finish
+clock-report: $(FINAL).def $(FINAL).spef
 	@mkdir -p build/clocks
 	$(foreach corner,slow typ fast, \
 	  CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef CLOCK_CORNER=$(corner) \
 	  CLOCK_REPORT=build/clocks/$(corner).rpt openroad -no_init -exit scripts/clock_report.tcl \
 	  > build/clocks/$(corner).log 2>&1 || { cat build/clocks/$(corner).rpt; exit 1; };)
 	cat build/clocks/slow.rpt build/clocks/typ.rpt build/clocks/fast.rpt
+
+utilization: $(FINAL).def
+	python3 scripts/utilization.py --netlist $(LAYOUT_RESULTS)/1_2_yosys.v --def $(FINAL).def \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) > build/utilization.txt || { cat build/utilization.txt; exit 1; }
+	cat build/utilization.txt

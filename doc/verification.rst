@@ -577,9 +577,12 @@ than the sign-off skew. For each SRAM it then checks that the macro's clock
 arrives no later than the clock of its earliest read-data register, the
 rule of the specification, section 5.3. The report fails when a clock has
 no register, when no insertion delay is found, or when a macro's clock is
-late. ``make clock-report`` runs it at the slow, typical and fast corners.
-On the layout of run 03 it fails for line store 1, whose clock is
-0.113 ns late at the slow corner.
+late. With each macro's lead it gives the routed length of the net at the
+macro's clock pin and the slew there, and a clock net without a routed wire
+fails it. ``make clock-report`` runs it at the slow, typical and fast
+corners. On the layout of run 03 it fails for line store 1, whose clock is
+0.113 ns late at the slow corner. Run 05, with the planned SRAM branch of
+the specification, section 4.1, passes at all three corners.
 
 12 Equivalence
 ==============

@@ -61,3 +61,13 @@ overflowed edges, DRC the router's count of violations.
      - 0
      - 1,069,943
      - 04_sram_clock.rst
+   * - 05
+     - ec5a954
+     - global route, trials A to I
+     - --
+     - --
+     - --
+     - 2 to 22
+     - 0
+     - --
+     - 05_closure_trials.rst

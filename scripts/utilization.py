@@ -108,6 +108,9 @@ def main():
         areas[kind] += area
 
     for name, master in synthesized.items():
+        if master.startswith("RM_IHPSG13"):
+            continue
+        add("synthesized netlist", sizes[master])
         if name not in routed:
             add("removed synthesis buffers" if master.startswith("sg13g2_buf") else "removed by repair",
                 -sizes[master], -1)
@@ -121,7 +124,6 @@ def main():
             continue
         before = synthesized.get(name)
         if before is not None:
-            add("synthesized", sizes[before])
             if before == master:
                 continue
             if PLAIN_FLOPS.match(before) and SCAN_FLOPS.match(master):
@@ -135,7 +137,8 @@ def main():
             continue
         add(kind, area)
 
-    order = ["synthesized", "removed synthesis buffers", "removed by repair", "scan flip-flops",
+    # From the synthesized netlist to the routed block, row by row
+    order = ["synthesized netlist", "removed synthesis buffers", "removed by repair", "scan flip-flops",
              "scan enable buffers", "ties, register pins", "ties, macro pins", "port buffers",
              "clock tree", "setup and slew repair", "resizing", "hold repair", "antenna diodes"]
     print("%-28s %9s %14s" % ("kind", "cells", "area um2"))
@@ -147,11 +150,17 @@ def main():
         total_area += areas[kind]
     print("%-28s %9d %14.1f" % ("routed, without fill", total_count, total_area))
     print("%-28s %9d %14.1f" % ("fill", counts["fill"], areas["fill"]))
-    synthesized_area = areas["synthesized"] - areas["removed synthesis buffers"] - areas["removed by repair"]
-    print("%-28s %9s %14.1f" % ("synthesized netlist", "", synthesized_area))
+    synthesized_area = areas["synthesized netlist"]
     print("growth over synthesis       %9.1f%%" % (100.0 * (total_area / synthesized_area - 1.0)))
     print("utilization of the core     %9.1f%%  (cells %.0f and macros %.0f um2 in %.0f um2)"
           % (100.0 * (total_area + macro_area) / core, total_area, macro_area, core))
+
+    # The rows must add up to the cells of the layout
+    placed = sum(1 for name, master in routed.items()
+                 if not master.startswith("RM_IHPSG13") and kind_of(name) != "fill")
+    if not unknown and total_count != placed:
+        print("FAIL  the rows give %d cells, the layout has %d" % (total_count, placed))
+        return 1
 
     if unknown:
         for line in unknown[:20]:
