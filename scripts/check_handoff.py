@@ -37,6 +37,12 @@ PHYSICAL_CLASSES = {"CORE SPACER", "CORE ANTENNACELL"}
 MODEL_MARGIN = 0.010             # model port slack against the block's
 SIGNOFF_MARGIN = 0.005           # block on sign-off's parasitics against sign-off
 SPREAD_MARGIN = 0.005            # handed parasitics inside sign-off's spread
+
+# Setup closes at the slow corner and hold at the fast one, and only these
+# are held to sign-off. At the other two the input budgets count from one
+# reference register for all corners, and the handed SPEF carries the metal
+# fill, which sign-off's extraction leaves out; those rows are noted.
+BINDING = {("slow", "setup"), ("fast", "hold")}
 GEOMETRY_TOLERANCE = 0.001       # um
 SHOWN = 10                       # differing arcs listed per corner
 
@@ -551,9 +557,13 @@ def check_signoff(report, results, figures, capacitances):
             low, high = sorted((values["own"], values["other"]))
             inside = low - SPREAD_MARGIN <= values["handed"] <= high + SPREAD_MARGIN
             matches = abs(values["own"] - signoff) <= SIGNOFF_MARGIN
+            binding = (corner, check) in BINDING
+            result = "pass" if inside and matches else ("FAIL" if binding else "noted")
             rows.append([mode, corner, check, f"{values['handed']:+.4f}", f"{signoff:+.4f}",
                          f"{values['handed'] - signoff:+.4f}", f"{low:+.4f} to {high:+.4f}",
-                         f"{values['own']:+.4f}", "pass" if inside and matches else "FAIL"])
+                         f"{values['own']:+.4f}", result])
+            if not binding:
+                continue
             if not matches:
                 report.fail(f"{mode} {corner} {check}: {values['own']:+.4f} ns on sign-off's parasitics "
                             f"against sign-off's {signoff:+.4f} ns")
