@@ -33,7 +33,7 @@ handoff-check:
 # =============================================================================
 
 # The routed block, scaled down for the run records
-runs/04_route.png: $(LAYOUT_REPORTS)/6_final.png
+runs/06_route.png: $(LAYOUT_REPORTS)/6_final.png
 	convert $< -resize 800x -colors 256 PNG8:$@
 
 # =============================================================================

@@ -11,8 +11,12 @@ The architecture plan was reviewed before design work by reviewers who had
 no part in it and read only the requirements and the plan. Each finding
 below comes with the case that fails, and the plan was fixed before the
 RTL was written. A second review of the plan and the requirements gave
-rows S1 to S3, which were settled in the specification and the RTL. Run
-names are the testbench runs of the verification plan, section 4.
+rows S1 to S3, which were settled in the specification and the RTL. Rows
+L1 to L10 are findings on the signed-off layout of run 04 and on its
+hand-off, settled in the layout scripts, the RTL change after freeze
+(specification, section 7.1) and the views. Run names are the testbench
+runs of the verification plan, section 4, and layout runs are those of
+``runs/runs.rst``.
 
 .. list-table:: Findings of the design review
    :header-rows: 1
@@ -88,3 +92,53 @@ names are the testbench runs of the verification plan, section 4.
      - medium
      - Both edges of each reset are synchronized to its clock, with the scan bypass kept
      - core_reset (transfers at the two edges after ``rst_n`` falls)
+   * - L1
+     - The floorplan hook sized the die from each netlist, so a repair, an ECO or a synthesis option moved the outline fixed at freeze
+     - medium
+     - ``DIE_AREA`` and ``CORE_AREA`` are the frozen numbers, derived in the specification, section 5.1
+     - floorplan check (die and core items), sign-off goal ``die_area_um2``
+   * - L2
+     - Global routing ended with 28 overflowed edges, 23 of them on TopMetal1 over the east column
+     - medium
+     - Unit regions dropped before the first new cell, no reserve on Metal5 and TopMetal1, cells held to 40% at the channel mouths. Seven single-track edges remain, which is open
+     - run 05 record, run 06
+   * - L3
+     - Line store 1 hung on a 1,268 um clock net found by a search, with no buffer and no planned lead
+     - medium
+     - Latency target of 0.5 ns on the SRAM clock pins, built by the tree builder as a branch of their own (specification, section 4.1)
+     - clock report at three corners: lead, net length and slew per macro
+   * - L4
+     - A hold margin of 0.15 ns on every endpoint, for one SRAM data input 8 ps short
+     - low
+     - The early macro clocks give the macro inputs their hold, and the margin is 0.05 ns
+     - sign-off slack, utilization report (hold cells)
+   * - L5
+     - Sign-off DRC left out the kit's extra rules and density
+     - medium
+     - A deck configuration with both, run by ``make signoff``, and metal fill on Metal1 to TopMetal1
+     - ``signoff/lublin_cfar_decks.toml``, run 06
+   * - L6
+     - The equivalence proof took the RTL's unknown values as don't-care, because the FIFO head could be read past its 36 entries
+     - medium
+     - FIFO head read as an AND-OR, handshake flip-flops with one load enable, unknown values free in the proof
+     - equivalence of the synthesized and layout netlists
+   * - L7
+     - Both RTL assertions were disabled by a synchronized reset that is itself unknown for two cycles from a random start
+     - low
+     - Each is also disabled by the reset pin, and a planted fault shows each one fire
+     - sign-off faults check (two faults)
+   * - L8
+     - Inverting a lane clock gate's test enable is invisible to the testbench
+     - low
+     - scan_clock run with ``scan_en`` and ``test_mode`` driven; with the white-box counts of the simulation target it fails on that mutant. The sign-off mutant check still counts it as a survivor
+     - scan_clock (simulation target)
+   * - L9
+     - The whole-tile rate was stated only for 2-row tiles
+     - low
+     - Measured for the workload's 100-row tile and a 512-row tile
+     - workload, square_tile
+   * - L10
+     - Slow and fast SPEF files were the one extraction with its capacitance scaled, handed over as corners
+     - medium
+     - One extracted SPEF for the kit's one RC corner, and the three timing models written on it
+     - ``make handoff-check``

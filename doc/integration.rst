@@ -14,8 +14,8 @@ spine and the north band. Signals use Metal1 to TopMetal1. TopMetal2 is
 free for the chip grid. The outline is derived in the specification from
 the measured cell and macro area at 53% utilization, 1.2 wide per 1 tall.
 
-The figures of these notes come from the layout of run 04 (layout scripts
-of commit ``d26bb4c``, RTL of commit ``7e352b2``) and its sign-off. The
+The figures of these notes come from the layout of run 06 (layout scripts
+of commit ``9ed3597``, RTL of commit ``87d11da``) and its sign-off. The
 layout listing (``doc/layout_listing.rst``) gives every pin, supply strap,
 scan chain and tied macro pin of that layout. It is generated from the
 routed DEF by ``scripts/layout_listing.py``, which refuses a layout whose
@@ -79,16 +79,16 @@ about 20 um below the top of the core, and the scan group follows about
 deliver them at the frequencies below. The port budgets of section 3.2 are
 counted from the mean arrival of each clock at the block's registers, so
 the chip's clock tree should balance to the insertion delays listed, which
-are the mean arrivals in the sign-off of run 04. The port registers of
-``clk`` lie within 0.095 ns of that mean at the slow corner.
+are the mean arrivals in the sign-off of run 06. The port registers of
+``clk`` lie within 0.051 ns of that mean at the slow corner.
 
 .. table:: Clocks
 
    ============  ==========  ==========  ====================================
    Clock         Functional  Scan shift  Insertion delay, slow / typ / fast
    ============  ==========  ==========  ====================================
-   ``clk``       117.5 MHz   25 MHz      1.550 / 0.977 / 0.656 ns
-   ``ring_clk``  20 MHz      25 MHz      0.969 / 0.613 / 0.402 ns
+   ``clk``       117.5 MHz   25 MHz      1.542 / 0.983 / 0.676 ns
+   ``ring_clk``  20 MHz      25 MHz      0.949 / 0.603 / 0.412 ns
    ============  ==========  ==========  ====================================
 
 3.2 Port budgets
@@ -172,17 +172,17 @@ configuration, from the pitch and offsets set at its head.
    VSS          TopMetal2   75 um plus multiples of 100 um      570
    ===========  ==========  ==================================  ===========
 
-The drop of run 04 was found on the activity of the workload run at the
-typical corner, where the block draws 87.8 mW. The results are listed
+The drop of run 06 was found on the activity of the workload run at the
+typical corner, where the block draws 87.6 mW. The results are listed
 below.
 
-.. table:: Static drop of run 04
+.. table:: Static drop of run 06
 
    ====  ================  ==================
    Net   Worst drop        Limit
    ====  ================  ==================
-   VDD   0.772 mV, 0.064%  30 mV, 2.5%
-   VSS   0.567 mV, 0.047%  30 mV, 2.5%
+   VDD   0.663 mV, 0.055%  30 mV, 2.5%
+   VSS   0.538 mV, 0.045%  30 mV, 2.5%
    ====  ================  ==================
 
 The chip grid's own drop comes on top of these figures and is the chip's
@@ -200,7 +200,7 @@ stitched by location after placement. Chains never mix clock domains, so
 no lockup latch is needed. Chains 0 to 7 run on ``clk`` and chain 8 on
 ``ring_clk``. No chain ends on the first stage of a synchronizer, and each
 ends on a flip-flop with a reset, so its output is known after reset. No
-chain output is inverted. The chain lengths of the layout of run 04 are
+chain output is inverted. The chain lengths of the layout of run 06 are
 listed below, from the stitch report (``scan_chains.rpt``). The layout
 listing, section 3, gives the first and the last register of each chain
 as traced in the routed DEF, where every length equals the report's.
@@ -212,11 +212,11 @@ as traced in the routed DEF, where every length equals the report's.
    =====  ==========  ======
    0      clk         1,088
    1      clk         1,088
-   2      clk         1,088
+   2      clk         1,089
    3      clk         1,088
-   4      clk         1,089
+   4      clk         1,088
    5      clk         1,088
-   6      clk         1,088
+   6      clk         1,089
    7      clk         1,088
    8      ring_clk    659
    =====  ==========  ======
@@ -304,7 +304,8 @@ handoff-views`` builds them from a results folder that is already there,
 named by ``HANDOFF_FROM`` (the base run by default), into the folder named
 by ``HANDOFF``. ``make handoff-check`` reads every view back as the chip
 would and writes ``check.txt`` beside them. Its results for the layout of
-run 04 are given in the run record ``runs/handoff_views.rst``.
+run 06 are given in the run record ``runs/06_signoff.rst``, and those of
+run 04 in ``runs/handoff_views.rst``.
 
 6.1 Views
 ---------
@@ -366,11 +367,13 @@ and ``lublin_cfar_shift.sdc``. The use of each model is given below.
 
 Sign-off extracts the layout itself, with the same rules and cut
 resistances, and scales every capacitance by 1.12 at the slow corner and
-by 0.88 at the fast one. The handed SPEF carries no such factor. Its total
-capacitance lies within sign-off's spread, and the slacks it gives differ
-from sign-off's by the amounts in the run record, for run 04 up to
-+0.18 ns of setup at the slow corner and +0.022 ns of hold at the fast
-one. A chip that wants sign-off's guard band must add it itself.
+by 0.88 at the fast one. It leaves out the metal fill, whose coupling the
+handed SPEF carries, as sign-off's slacks were the same with and without
+fill. The handed SPEF carries no scaling factor. Its total capacitance
+(532.8 pF) lies within sign-off's spread (422.4 to 537.6 pF), and the
+slacks it gives differ from sign-off's by the amounts in the run record,
+for run 06 +0.316 ns of setup at the slow corner and +0.010 ns of hold at
+the fast one. A chip that wants sign-off's guard band must add it itself.
 
 6.3 Timing with the models
 --------------------------
@@ -380,7 +383,7 @@ on-chip variation, 0.95 early and 1.05 late. The clock-to-output arcs hold
 none. The block's instance must therefore be timed with the same derates
 on cell and net delays as the block's constraints set, and with no derate
 on timing checks (``-cell_check``). Timed so, the models gave the block's
-own port slacks within 3 ps at all three corners (run 04). Clock
+own port slacks within 3 ps at all three corners (runs 04 and 06). Clock
 uncertainty is not in the models, so the chip's own applies. Every arc is
 referred to the block's clock pin and includes the block's clock tree,
 whose earliest and latest register arrivals the models give as clock tree
@@ -424,8 +427,8 @@ a session of the model in a wrapper. A model is exact at its table points
 and linear between them. Its load axis starts at the pin's own
 capacitance (1 to 67 fF), and the 10 fF of the constraints falls in the
 first step, up to 23 to 180 fF, over which a port's delay rises by up to
-0.68 ns at the slow corner. The largest difference found was 2.3 ps
-(run 04). The margin of 0.010 ns is four times that, and less than a third
+0.68 ns at the slow corner. The largest difference found was 2.3 ps in
+run 04 and 1.4 ps in run 06. The margin of 0.010 ns is four times that, and less than a third
 of the 0.034 ns by which a 5% derate moves the shortest clock-to-output
 arc (0.67 ns at the fast corner), the smallest fault that the comparison
 must show.
@@ -437,8 +440,14 @@ for the reference register of the port budgets, chosen afresh by each
 timing session among registers that arrive within a few ps of each other.
 On the handed SPEF the slacks must lie between those that sign-off's own
 extraction gives at its two ends (scaled by 0.88 and by 1.12) at the same
-cell corner, so the handed parasitics stay inside the spread that sign-off
-allows for its extraction.
+cell corner, within 0.005 ns, so the handed parasitics stay inside the
+spread that sign-off allows for its extraction. Both comparisons hold for
+setup at the slow corner and hold at the fast one, where the block closes.
+Setup at the fast corner and hold at the slow one are listed but not held
+to them, because one reference register serves the input budgets at every
+corner and the handed SPEF carries the metal fill. In run 06 these rows
+differed by up to 6.5 ps on sign-off's parasitics (fast setup, an input
+path) and lay up to 12.5 ps outside the spread (slow hold).
 
 7 Known limitations
 ===================

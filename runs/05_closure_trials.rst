@@ -42,22 +42,22 @@ detailed routing could fill, and the hold cells that the repairs added.
 
 .. table:: Trials at global route
 
-   =====  ========================================================  =====  =====  =======  ====  ==================
-   Trial  Change against the trial before                           First  Final  Tightest  Hold  Kept
-   =====  ========================================================  =====  =====  =======  ====  ==================
-   04     run 04, for reference                                     28     28     107%     727   --
-   A      fixed outline; regions dropped before placement repair    6      2      99%      687   yes
-   B      SRAM latency target 0.5 ns; hold margin 0.05 ns           26     10     99%      243   yes
-   C2     no reserve on Metal5 and TopMetal1 (was 0.15)             2      5      110%     236   yes
-   C3     Metal3 reserve 0.4 (was 0.5)                              14     5      123%     245   no
-   C4     C2 and a full global route of the repaired netlist        2      3      117%     236   no
-   D      C2 and channels of 140 um (were 100)                      17     22     111%     249   no
-   E      C2, new netlist, cells held to 40% at channel mouths      10     7      112%     304   yes
-   F      E and placement density 0.50 (was 0.60)                   66     19     110%     375   no
-   G      E and a full global route of the repaired netlist         10     6      113%     304   no
-   H      E and signal routing from Metal2 (was Metal1)             13     5      123%     306   no
-   I      E and 10 um of keep-out in front of the macro pins        37     13     114%     323   no
-   =====  ========================================================  =====  =====  =======  ====  ==================
+   =====  ======================================================  =====  =====  ========  ====  ====
+   Trial  Change against the trial before                         First  Final  Tightest  Hold  Kept
+   =====  ======================================================  =====  =====  ========  ====  ====
+   04     run 04, for reference                                   28     28     107%      727   --
+   A      fixed outline, regions dropped before placement repair  6      2      99%       687   yes
+   B      SRAM latency target 0.5 ns, hold margin 0.05 ns         26     10     99%       243   yes
+   C2     no reserve on Metal5 and TopMetal1 (was 0.15)           2      5      110%      236   yes
+   C3     Metal3 reserve 0.4 (was 0.5)                            14     5      123%      245   no
+   C4     C2 and a full global route of the repaired netlist      2      3      117%      236   no
+   D      C2 and channels of 140 um (were 100)                    17     22     111%      249   no
+   E      C2, new netlist, cells held to 40% at channel mouths    10     7      112%      304   yes
+   F      E and placement density 0.50 (was 0.60)                 66     19     110%      375   no
+   G      E and a full global route of the repaired netlist       10     6      113%      304   no
+   H      E and signal routing from Metal2 (was Metal1)           13     5      123%      306   no
+   I      E and 10 um of keep-out in front of the macro pins      37     13     114%      323   no
+   =====  ======================================================  =====  =====  ========  ====  ====
 
 Trial B moved the SRAM clocks onto branches of their own, whose nets
 crossed the columns on TopMetal1 (11 of its edges). TopMetal1 and Metal5
@@ -69,14 +69,15 @@ and were worse.
 3 What is left
 ==============
 
-Trial E is the layout of run 06. Its last global route leaves 7 edges one
-track over the adjusted capacity, with free tracks on each, and 0.2% of
-the die above 100%. Five lie in the spine beside the lower channels, in
-dense clusters of the line-store read multiplexer (``a22oi``, ``a221oi``
-and ``nand4`` cells at x 920 to 1,045 um), and two on the gcell row in
-front of the pins of line store 6 and of the window column-sum macro.
-Detailed routing ends with no violation. The picture below shows them in
-red, each drawn 30 um wide, over the placed cells (blue) and macros (grey).
+Trial E, with metal fill added after routing, is the layout of run 06. Its
+last global route leaves 7 edges one track over the adjusted capacity, with
+free tracks on each, and 0.2% of the die above 100%. Five lie in the spine
+beside the lower channels, in dense clusters of the line-store read
+multiplexer (``a22oi``, ``a221oi`` and ``nand4`` cells at x 920 to 1,045
+um), and two on the gcell row in front of the pins of line store 6 and of
+the window column-sum macro. Detailed routing ends with no violation. The
+picture below shows them in red, each drawn 30 um wide, over the placed
+cells (blue) and macros (grey).
 
 .. image:: 05_congestion.png
 
