@@ -71,3 +71,13 @@ overflowed edges, DRC the router's count of violations.
      - 0
      - --
      - 05_closure_trials.rst
+   * - 06
+     - 9ed3597
+     - GDS with fill, full sign-off, PASS; decks: 3 density rules pending
+     - +0.700
+     - 0
+     - +0.046
+     - 7
+     - 0
+     - 1,064,469
+     - 06_signoff.rst
