@@ -477,36 +477,32 @@ at which the first one appears, and it must equal the report's.
 9.4 Results
 -----------
 
-The results below were taken on the netlists named, at four threads.
+The results below were taken on the netlists of run 06 (commit
+``9ed3597``), at four threads.
 
-.. table:: Results of the scripts
+.. table:: Results of the scripts, run 06
 
-   ========================================  ==================  =======================================================
-   Script and input                          Wall time           Outcome
-   ========================================  ==================  =======================================================
-   Reset simulation, RTL                     0.5 s               Pass
-   Reset simulation, synthesized netlist     0.4 s               Fail. ``pix_ready`` unknown from 85 ns on
-   Same, ``+core_low=8``                     2 s                 Pass
-   Reset simulation, placed and routed       0.3 s               Fail. ``scan_out[7:3]`` unknown after the core reset
-   Traces, sky130 and synthesized SG13G2     7 s and 17 s        Match, 43,008 records in 5 tiles
-   Traces, sky130 and routed SG13G2          7 s and 24 s        Match, 43,008 records in 5 tiles
-   Scan shift, placed and routed netlists    1.5 s               Pass, chains of 1,088 (chain 4 1,089) and 659
-   ========================================  ==================  =======================================================
+   ========================================  =======================================================
+   Script and input                          Outcome
+   ========================================  =======================================================
+   Reset simulation, RTL                     Pass, 17,391 core and 2,958 ring cycles checked
+   Reset simulation, synthesized netlist     Pass
+   Reset simulation, placed and routed       Pass
+   Traces, sky130 and routed SG13G2          Match, 43,008 records in 5 tiles
+   Scan shift, placed and routed netlists    Pass, chains of 1,088 (chains 2 and 6 1,089) and 659
+   ========================================  =======================================================
 
-The synthesized netlist fails at the minimum reset lengths of the power-up
-step. The core reset is released about 40 ns before the ring reset acts, so
-the core's request synchronizer samples the ring's request before it is
-reset, and the core copies the update registers, which no reset clears.
-The configuration and ``pix_ready`` then stay unknown until the first load.
-The RTL hides this, because an unknown copy enable keeps the reset values
-there. Released after 8 ``clk`` cycles, the core samples a request that is
-already reset.
-
-In the placed and routed netlists, chains 3 and 5 end on data registers of
-the solver lanes and chains 4, 6 and 7 on read data registers of the line
-store. None of them is reset, so ``scan_out[7:3]`` stays unknown after the
-core reset. With ``scan_out`` left out of the check and ``+core_low=8``,
-both netlists pass.
+Earlier netlists failed the reset simulation at the minimum reset lengths,
+while the power-up order of the interface document was not yet written.
+The core reset was then released about 40 ns before the ring reset acted,
+so the core's request synchronizer sampled the ring's request before it
+was reset, and the core copied the update registers, which no reset
+clears. The configuration and ``pix_ready`` stayed unknown until the first
+load. The RTL hides this, because an unknown copy enable keeps the reset
+values there. Released after 8 ``clk`` cycles, the core samples a request
+that is already reset. Chains that ended on registers without a reset also
+left ``scan_out`` unknown after the core reset. The stitch now ends every
+chain on a register with a reset (integration notes, section 5.1).
 
 10 Mutants that reach no output
 ===============================
