@@ -577,7 +577,7 @@ late. With each macro's lead it gives the routed length of the net at the
 macro's clock pin and the slew there, and a clock net without a routed wire
 fails it. ``make clock-report`` runs it at the slow, typical and fast
 corners. On the layout of run 03 it fails for line store 1, whose clock is
-0.113 ns late at the slow corner. Run 05, with the planned SRAM branch of
+0.113 ns late at the slow corner. Run 06, with the planned SRAM branch of
 the specification, section 4.1, passes at all three corners.
 
 12 Equivalence
