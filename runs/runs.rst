@@ -81,3 +81,13 @@ overflowed edges, DRC the router's count of violations.
      - 0
      - 1,064,469
      - 06_signoff.rst
+   * - 07
+     - c52390e
+     - release 1.0 from a clean checkout, PASS with release bars
+     - +0.700
+     - 0
+     - +0.046
+     - 7
+     - 0
+     - 1,064,469
+     - 07_release.rst
