@@ -5,7 +5,8 @@ Lublin-CFAR runs
 Each run of the layout flow that decided something is listed below, with
 the commit whose files made it. Slacks are at the slow corner (setup) and
 the fast corner (hold), in ns. Overflow is the global router's count of
-overflowed edges, DRC the router's count of violations.
+overflowed edges, DRC the router's count of violations, or for the deck
+rows the markers of the kit's decks.
 
 .. list-table:: Runs of the layout flow
    :header-rows: 1
@@ -71,6 +72,36 @@ overflowed edges, DRC the router's count of violations.
      - 0
      - --
      - 05_closure_trials.rst
+   * - 05D
+     - ec5a954
+     - DRC decks with extra rules and density, no fill (decks05)
+     - --
+     - --
+     - --
+     - --
+     - 0 extra, 79 density
+     - --
+     - 06_signoff.rst, section 3
+   * - 05F1
+     - ec5a954
+     - platform fill rules, main DRC, LVS and density trial
+     - +0.700
+     - 0
+     - +0.046
+     - 7
+     - 0 main, 9 density rules
+     - --
+     - 06_signoff.rst, section 3
+   * - 05F2
+     - ec5a954
+     - gap-filling shapes 0.6 um apart, same trial
+     - +0.700
+     - 0
+     - +0.046
+     - 7
+     - 0 main, 5 density rules
+     - --
+     - 06_signoff.rst, section 3
    * - 06
      - 9ed3597
      - GDS with fill, full sign-off, PASS; decks: 3 density rules pending

@@ -68,6 +68,12 @@ Open or not checked:
   `signoff/pending` with their cause: global Activ (32.87% of 35%, filled
   at chip level), global Metal1 (34.83% of 35%, with metal fill) and
   TopMetal2 (0%, left empty for the chip grid).
+- The hand-off read-back holds the handed netlist, SPEF and constraints to
+  sign-off for setup at the slow corner and hold at the fast one only. Hold
+  at the slow corner, 12.5 ps outside sign-off's spread, and setup at the
+  fast corner, 6.5 ps from sign-off, are listed but not held, because the handed SPEF carries the metal fill and
+  one reference register serves the input budgets at every corner
+  (`runs/06_signoff.rst`, section 4).
 - The sign-off mutant check still counts the inverted test enable of a lane
   clock gate as a survivor, since its simulation cannot see inside the
   block. The scan_clock run of the simulation target (`make simulation`)
@@ -76,8 +82,9 @@ Open or not checked:
   placed cells against the plan's 33,000, because the cells take about
   twice the area the plan assumed.
 - Electromigration of the supply grid and the clock nets was not analyzed.
-- The ECO stage (`make eco`) runs on the routed database but was not
-  needed for the signed-off layout.
+  The tightest hold path still ends at an SRAM data input (+0.046 ns).
+- The ECO stage (`make eco`) was not needed for the signed-off layout and
+  was not run on it.
 
 ## Building
 
