@@ -54,7 +54,12 @@ export PDN_TCL             = $(HOOK_DIR)/pdn.tcl
 # write_sdc drops the exceptions that name a replaced register.
 export PRE_MACRO_PLACE_TCL = $(HOOK_DIR)/scan_swap.tcl
 
-export MIN_ROUTING_LAYER = Metal1
+# Signal wires run on Metal2 to TopMetal1. Metal1 carries the rails and the
+# cell pins, and is reached only for pin access: routed on Metal1 as well,
+# global routing put short hops between neighbouring cells there, and six of
+# the ten edges left over at the end of the first global route of run 06 lay
+# on Metal1 (runs/08_zero_overflow.rst).
+export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export MAKE_TRACKS       = $(HOOK_DIR)/tracks.tcl
 
@@ -114,9 +119,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # =============================================================================
 
 # Metal5 and TopMetal1 reach no cell pin and carry the only tracks across
-# the macro columns, so they keep no reserve.
+# the macro columns, so they keep no reserve. Global routing keeps every
+# layer on its tracks (tools/layout.mk), so that the capacity it routes
+# against is the one that detailed routing finds.
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
-export ROUTE_ADJUST_METAL1    = 0.85
 export ROUTE_ADJUST_METAL2    = 0.65
 export ROUTE_ADJUST_METAL3    = 0.5
 export ROUTE_ADJUST_METAL4    = 0.15

@@ -372,8 +372,11 @@ def check_pins(placed, pin_order, report):
 
 
 def check_layers(placed, config, report):
+    # Signals may start above Metal1, which the cell pins reach anyway, but
+    # end on TopMetal1, since TopMetal2 belongs to the chip grid.
     settings = (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"))
-    report.check("routing settings", settings == ("Metal1", "TopMetal1"),
+    report.check("routing settings",
+                 settings[0] in ("Metal1", "Metal2") and settings[1] == "TopMetal1",
                  "MIN_ROUTING_LAYER %s, MAX_ROUTING_LAYER %s" % settings)
     used = (placed.pin_layers | placed.net_layers) - set(ALLOWED_LAYERS)
     report.check("signal layers", not used,
