@@ -24,6 +24,12 @@ LAYOUT_HOOKS := $(addprefix $(CURDIR)/flow/,pins.tcl pin_order.txt macros.tcl \
                   scan_swap.tcl pdn.tcl scan_stitch.tcl tracks.tcl ties.tcl resize.tcl \
                   port_buffers.tcl sram_clocks.tcl clock_tree.tcl global_route.tcl)
 
+# Global routing keeps every layer on its tracks (-keep_to_tracks). Without
+# it, laypnr's global router, once it stalls, routes the upper layers at the
+# least pitch that their rules allow (GRT-9013) and starts again on that
+# capacity, which detailed routing on the tracks does not have.
+LAYOUT_GRT_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
+
 # =============================================================================
 # Stage inputs
 # =============================================================================
@@ -56,8 +62,12 @@ layout_sections = awk -v titles='^($(1))$$' \
   'previous ~ /^\# =+$$/ && /^\# / { title = substr($$0, 3) } \
    title ~ titles { print } { previous = $$0 }' flow/config.mk
 
+# Options that this file gives a stage on laypnr's command line
+LAYOUT_VALUES_5_1_grt := $(LAYOUT_GRT_ARGS)
+
 layout_inputs = $(if $(LAYOUT_FILES_$(1)),cat $(LAYOUT_FILES_$(1));) \
-  $(if $(LAYOUT_SECTIONS_$(1)),$(call layout_sections,$(LAYOUT_SECTIONS_$(1)));) true
+  $(if $(LAYOUT_SECTIONS_$(1)),$(call layout_sections,$(LAYOUT_SECTIONS_$(1)));) \
+  $(if $(LAYOUT_VALUES_$(1)),echo '$(LAYOUT_VALUES_$(1))';) true
 
 .PHONY: layout-inputs
 layout-inputs: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_WORK)/fill_rules.json
@@ -85,6 +95,7 @@ $(LAYOUT_WORK)/fill_rules.json: flow/fill_rules.py
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) FILL_CONFIG=$(LAYOUT_WORK)/fill_rules.json \
+  GLOBAL_ROUTE_ARGS="$(LAYOUT_GRT_ARGS)" \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc \
   $(addprefix -o ,$(LAYOUT_HOOKS) $(LAYOUT_CONFIG))
