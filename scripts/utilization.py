@@ -17,6 +17,7 @@ ADDED_KINDS = [
     ("clock tree", r"^clkbuf_|^clkload\d+$|^clone_clk|_clkinv"),
     ("hold repair", r"^hold\d+$"),
     ("setup and slew repair", r"^(rebuffer|fanout|load_slew|max_cap|split|wire|max_length|gain)\d+$"),
+    ("setup repair, rebuilt logic", r"^remap\d+$"),
     ("antenna diodes", r"^ANTENNA_"),
     ("fill", r"^FILLER_"),
 ]
@@ -140,7 +141,7 @@ def main():
     # From the synthesized netlist to the routed block, row by row
     order = ["synthesized netlist", "removed synthesis buffers", "removed by repair", "scan flip-flops",
              "scan enable buffers", "ties, register pins", "ties, macro pins", "port buffers",
-             "clock tree", "setup and slew repair", "resizing", "hold repair", "antenna diodes"]
+             "clock tree", "setup and slew repair", "setup repair, rebuilt logic", "resizing", "hold repair", "antenna diodes"]
     print("%-28s %9s %14s" % ("kind", "cells", "area um2"))
     total_count = 0
     total_area = 0.0
