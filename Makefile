@@ -33,8 +33,15 @@ handoff-check:
 # =============================================================================
 
 # The routed block, scaled down for the run records
-runs/06_route.png: $(LAYOUT_REPORTS)/6_final.png
+runs/06_route.png runs/08_route.png: $(LAYOUT_REPORTS)/6_final.png
 	convert $< -resize 800x -colors 256 PNG8:$@
+
+# The gcell edges that the final route guides fill most, over the routed cells
+runs/08_congestion.png: $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/route.guide flow/config.mk
+	$(PYTHON) scripts/congestion_picture.py --def $(LAYOUT_RESULTS)/6_final.def \
+	  --guides $(LAYOUT_RESULTS)/route.guide --config flow/config.mk \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --output build/congestion.png
+	convert build/congestion.png -colors 64 PNG8:$@
 
 # =============================================================================
 # Continuous integration
