@@ -1,16 +1,16 @@
 name,figure,value
 lublin_cfar,bench_cycles_per_kpixel,2000
 lublin_cfar,bench_tile_cycles_per_kpixel,14050
-lublin_cfar,cell_area_um2,1.06447e+06
+lublin_cfar,cell_area_um2,1.06046e+06
 lublin_cfar,core_area_um2,4.23645e+06
 lublin_cfar,die_area_um2,4.32593e+06
 lublin_cfar,excepted_endpoints,3518
 lublin_cfar,exceptions,22
-lublin_cfar,hold_slack_ns,0.046258
+lublin_cfar,hold_slack_ns,0.033621
 lublin_cfar,max_delays_ns,98.51
 lublin_cfar,period_ns,8.51
-lublin_cfar,power_mw,87.6058
-lublin_cfar,setup_slack_ns,0.700372
+lublin_cfar,power_mw,86.7595
+lublin_cfar,setup_slack_ns,1.22333
 lublin_cfar,synth_cells,50662
 lublin_cfar,timed_endpoints,41252
-lublin_cfar,wire_length_um,3.37388e+06
+lublin_cfar,wire_length_um,3.39759e+06
