@@ -100,8 +100,8 @@ runs of the verification plan, section 4, and layout runs are those of
    * - L2
      - Global routing ended with 28 overflowed edges, 23 of them on TopMetal1 over the east column
      - medium
-     - Unit regions dropped before the first new cell, no reserve on Metal5 and TopMetal1, cells held to 40% at the channel mouths. Seven single-track edges remain, which is open
-     - run 05 record, run 06
+     - Unit regions dropped before the first new cell, no reserve on Metal5 and TopMetal1, cells held to 40% at the channel mouths (run 05). Signal wires from Metal2, leaving Metal1 to rails and pins, and global routing kept on the tracks: no overflow at any global route (run 08)
+     - run 05 and run 08 records, run 09
    * - L3
      - Line store 1 hung on a 1,268 um clock net found by a search, with no buffer and no planned lead
      - medium

@@ -10,12 +10,13 @@ Lublin-CFAR integration notes
 ``lublin_cfar`` is a hard block on IHP SG13G2 with one core clock, one
 configuration ring clock and nine scan chains. It holds ten SRAM macros in
 two columns along its west and east edges, and its logic in the centre
-spine and the north band. Signals use Metal1 to TopMetal1. TopMetal2 is
-free for the chip grid. The outline is derived in the specification from
+spine and the north band. Signal wires use Metal2 to TopMetal1, and
+Metal1 holds the rails and the cell pins. TopMetal2 is free for the chip
+grid. The outline is derived in the specification from
 the measured cell and macro area at 53% utilization, 1.2 wide per 1 tall.
 
-The figures of these notes come from the layout of run 06 (layout scripts
-of commit ``9ed3597``, RTL of commit ``87d11da``) and its sign-off. The
+The figures of these notes come from the layout of run 09, the release
+build of commit ``b24d068`` (RTL of commit ``87d11da``), and its sign-off. The
 layout listing (``doc/layout_listing.rst``) gives every pin, supply strap,
 scan chain and tied macro pin of that layout. It is generated from the
 routed DEF by ``scripts/layout_listing.py``, which refuses a layout whose
@@ -79,16 +80,16 @@ about 20 um below the top of the core, and the scan group follows about
 deliver them at the frequencies below. The port budgets of section 3.2 are
 counted from the mean arrival of each clock at the block's registers, so
 the chip's clock tree should balance to the insertion delays listed, which
-are the mean arrivals in the sign-off of run 06. The port registers of
-``clk`` lie within 0.051 ns of that mean at the slow corner.
+are the mean arrivals in the sign-off of run 09. The port registers of
+``clk`` lie within 0.127 ns of that mean at the slow corner.
 
 .. table:: Clocks
 
    ============  ==========  ==========  ====================================
    Clock         Functional  Scan shift  Insertion delay, slow / typ / fast
    ============  ==========  ==========  ====================================
-   ``clk``       117.5 MHz   25 MHz      1.542 / 0.983 / 0.676 ns
-   ``ring_clk``  20 MHz      25 MHz      0.949 / 0.603 / 0.412 ns
+   ``clk``       117.5 MHz   25 MHz      1.776 / 1.125 / 0.759 ns
+   ``ring_clk``  20 MHz      25 MHz      1.080 / 0.686 / 0.462 ns
    ============  ==========  ==========  ====================================
 
 3.2 Port budgets
@@ -172,17 +173,17 @@ configuration, from the pitch and offsets set at its head.
    VSS          TopMetal2   75 um plus multiples of 100 um      570
    ===========  ==========  ==================================  ===========
 
-The drop of run 06 was found on the activity of the workload run at the
-typical corner, where the block draws 87.6 mW. The results are listed
+The drop of run 09 was found on the activity of the workload run at the
+typical corner, where the block draws 86.8 mW. The results are listed
 below.
 
-.. table:: Static drop of run 06
+.. table:: Static drop of run 09
 
    ====  ================  ==================
    Net   Worst drop        Limit
    ====  ================  ==================
-   VDD   0.663 mV, 0.055%  30 mV, 2.5%
-   VSS   0.538 mV, 0.045%  30 mV, 2.5%
+   VDD   0.631 mV, 0.053%  30 mV, 2.5%
+   VSS   0.654 mV, 0.055%  30 mV, 2.5%
    ====  ================  ==================
 
 The chip grid's own drop comes on top of these figures and is the chip's
@@ -200,7 +201,7 @@ stitched by location after placement. Chains never mix clock domains, so
 no lockup latch is needed. Chains 0 to 7 run on ``clk`` and chain 8 on
 ``ring_clk``. No chain ends on the first stage of a synchronizer, and each
 ends on a flip-flop with a reset, so its output is known after reset. No
-chain output is inverted. The chain lengths of the layout of run 06 are
+chain output is inverted. The chain lengths of the layout of run 09 are
 listed below, from the stitch report (``scan_chains.rpt``). The layout
 listing, section 3, gives the first and the last register of each chain
 as traced in the routed DEF, where every length equals the report's.
@@ -304,7 +305,8 @@ handoff-views`` builds them from a results folder that is already there,
 named by ``HANDOFF_FROM`` (the base run by default), into the folder named
 by ``HANDOFF``. ``make handoff-check`` reads every view back as the chip
 would and writes ``check.txt`` beside them. Its results for the layout of
-run 06 are given in the run record ``runs/06_signoff.rst``, and those of
+run 09 are given in the run record ``runs/09_release.rst``, those of run
+06 in ``runs/06_signoff.rst``, and those of
 run 04 in ``runs/handoff_views.rst``.
 
 6.1 Views
@@ -373,7 +375,9 @@ fill. The handed SPEF carries no scaling factor. Its total capacitance
 (532.8 pF) lies within sign-off's spread (422.4 to 537.6 pF), and the
 slacks it gives differ from sign-off's by the amounts in the run record,
 for run 06 +0.316 ns of setup at the slow corner and +0.010 ns of hold at
-the fast one. A chip that wants sign-off's guard band must add it itself.
+the fast one. In run 09 the handed SPEF gives 0.031 ns less setup at the
+slow corner than sign-off, on another path, about 0.021 ns of it from the
+fill, and the read-back fails that row (run 09 record, section 3). A chip that wants sign-off's guard band must add it itself.
 
 6.3 Timing with the models
 --------------------------
@@ -428,7 +432,7 @@ and linear between them. Its load axis starts at the pin's own
 capacitance (1 to 67 fF), and the 10 fF of the constraints falls in the
 first step, up to 23 to 180 fF, over which a port's delay rises by up to
 0.68 ns at the slow corner. The largest difference found was 2.3 ps in
-run 04 and 1.4 ps in run 06. The margin of 0.010 ns is four times that, and less than a third
+run 04, 1.4 ps in run 06 and 1.8 ps in run 09. The margin of 0.010 ns is four times that, and less than a third
 of the 0.034 ns by which a 5% derate moves the shortest clock-to-output
 arc (0.67 ns at the fast corner), the smallest fault that the comparison
 must show.

@@ -477,10 +477,10 @@ at which the first one appears, and it must equal the report's.
 9.4 Results
 -----------
 
-The results below were taken on the netlists of run 06 (commit
-``9ed3597``), at four threads.
+The results below were taken on the netlists of run 09 (release build of
+commit ``b24d068``), at four threads. Run 06 gave the same outcomes.
 
-.. table:: Results of the scripts, run 06
+.. table:: Results of the scripts, run 09
 
    ========================================  =======================================================
    Script and input                          Outcome
@@ -577,8 +577,8 @@ late. With each macro's lead it gives the routed length of the net at the
 macro's clock pin and the slew there, and a clock net without a routed wire
 fails it. ``make clock-report`` runs it at the slow, typical and fast
 corners. On the layout of run 03 it fails for line store 1, whose clock is
-0.113 ns late at the slow corner. Run 06, with the planned SRAM branch of
-the specification, section 4.1, passes at all three corners.
+0.113 ns late at the slow corner. Runs 06 and 09, with the planned SRAM
+branch of the specification, section 4.1, pass at all three corners.
 
 12 Equivalence
 ==============

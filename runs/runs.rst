@@ -122,3 +122,33 @@ rows the markers of the kit's decks.
      - 0
      - 1,064,469
      - 07_release.rst
+   * - 08T
+     - 510cbde
+     - global route, probes and flow trials, placer seeds 1 to 3
+     - --
+     - --
+     - --
+     - 0 to 62
+     - --
+     - --
+     - 08_zero_overflow.rst, section 2
+   * - 08
+     - 510cbde
+     - GDS with fill; partial sign-off with --record; decks: 2 density rules pending
+     - +1.223
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,060,464
+     - 08_zero_overflow.rst
+   * - 09
+     - b24d068
+     - release 1.1 from a clean checkout, PASS with release bars; decks: 2 density rules pending; hand-off read-back fails one row
+     - +1.223
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,060,464
+     - 09_release.rst
