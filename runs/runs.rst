@@ -132,6 +132,16 @@ rows the markers of the kit's decks.
      - --
      - --
      - 08_zero_overflow.rst, section 2
+   * - 08F
+     - 510cbde
+     - metal fill trial, Metal1 fill 0.42 um from other metal; stopped before its density result
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - 08_zero_overflow.rst, section 5
    * - 08
      - 510cbde
      - GDS with fill; partial sign-off with --record; decks: 2 density rules pending

@@ -31,8 +31,8 @@ layout is the same as that of run 08 (equal DEF), whose record
 | Ring clock | 50 ns, asynchronous | met (slack check passes) |
 | Pixel and record port budgets | 3.4 ns in, 3.8 ns out | met, port register skew 0.127 ns |
 | Throughput in a tile | at most 2,000 cycles per 1,000 records | 2,000 |
-| Whole-tile rate, 100-row tile (workload run) | stated, not bounded | 2,241 cycles per 1,000 records, measured |
-| Whole-tile rate, 512-row tile (square_tile run) | stated, not bounded | 2,047 cycles per 1,000 records, measured |
+| Whole-tile rate, 100-row tile (workload run) | stated, not bounded | 2,241 cycles per 1,000 records, measured on the RTL in simulation (verification plan, section 4.2; RTL of `87d11da`, unchanged since) |
+| Whole-tile rate, 512-row tile (square_tile run) | stated, not bounded | 2,047 cycles per 1,000 records, measured on the RTL in simulation (same section and RTL) |
 | Static IR drop, each rail | 2.5% | 0.055% (0.65 mV) |
 | Outline, fixed at RTL freeze | die at most 4,326,000 um2 | core 2,255.04 x 1,878.66 um, die 2,275.20 x 1,901.34 um (4,325,929 um2) |
 | Utilization | 53% at freeze | 53.0% synthesized, 58.1% routed |
@@ -41,11 +41,16 @@ layout is the same as that of run 08 (equal DEF), whose record
 | DRC, extra rules and density | clean | extra rules 0 markers, density 2 rules failing, listed as pending |
 | Global route overflow | none | 0 edges at every global route (run 08 record) |
 | Pin sides and order | streams north, ring and scan west | met (floorplan check) |
-| Record traces, sky130 netlist against SG13G2 routed | identical | 43,008 records match |
+| Record traces, sky130 netlist against SG13G2 routed | identical | 43,008 records match (run 09 own checks) |
 | SRAM clock no later than its read registers | specification, section 4.1 | least lead +0.135 ns slow, +0.068 ns fast |
 | Clock skew, clk at slow | reported | 0.278 ns (sign-off), insertion 1.54 to 1.97 ns |
 | Synthesized cells | at most 66,000 (limit) | 50,662 synthesized, 60,420 placed |
 | Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 98.9% and 96.8% covered, 96.7% and 90.0% caught |
+
+Every other figure in the table comes from run 09 (release build of commit
+`b24d068`): the sign-off report, the clock report of its own checks and
+its placed design. Run 08 (layout scripts of `510cbde`) gave the same
+layout.
 
 The block is one flat level, so there is no flat timing across a
 hierarchy to run. Sign-off times the whole block at every corner.
