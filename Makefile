@@ -55,6 +55,22 @@ handoff-check:
 	  --handoff $(HANDOFF) --layout $(HANDOFF_FROM) --signoff $(HANDOFF_SIGNOFF)
 
 # =============================================================================
+# Power
+# =============================================================================
+
+# Sign-off's power of the grade by category and unit. POWER_OTHER takes a
+# second grade's sign-off folder and netlist, printed beside the first.
+POWER_SIGNOFF ?= $(HANDOFF_SIGNOFF)
+POWER_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+POWER_OTHER   ?=
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p build/power
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_SIGNOFF) $(POWER_NETLIST) \
+	  $(if $(POWER_OTHER),--run $(POWER_OTHER)) --output build/power/breakdown$(GRADE_SUFFIX).txt
+
+# =============================================================================
 # Pictures
 # =============================================================================
 
