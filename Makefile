@@ -30,6 +30,25 @@ SIGNOFF_CONFIG  := signoff/lublin_cfar$(GRADE_SUFFIX).toml
 HANDOFF         := build/handoff$(GRADE_SUFFIX)
 HANDOFF_SIGNOFF := build/signoff/lublin_cfar$(GRADE_SUFFIX)
 
+# =============================================================================
+# Release 1.2
+# =============================================================================
+
+# The RTL, design description and case files of the release, unpacked once
+# a commit. The working tree is never touched.
+RELEASE_COMMIT ?= 2287ea9
+RELEASE_HASH   := $(shell git rev-parse --verify --quiet $(RELEASE_COMMIT)^{commit})
+RELEASE_TREE   := build/release/$(RELEASE_HASH)
+
+$(RELEASE_TREE)/design.json:
+	@test -n "$(RELEASE_HASH)" || { echo "FAIL no commit $(RELEASE_COMMIT)"; exit 1; }
+	rm -rf $(@D) $(@D).partial
+	mkdir -p $(@D).partial
+	git archive -o $(@D).tar $(RELEASE_HASH) rtl tests/cases design.json
+	tar -xf $(@D).tar -C $(@D).partial
+	rm $(@D).tar
+	mv $(@D).partial $(@D)
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk

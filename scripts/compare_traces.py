@@ -5,8 +5,10 @@
 """Compares the record traces of two testbench logs.
 
     python3 scripts/compare_traces.py REFERENCE.log CANDIDATE.log
+    python3 scripts/compare_traces.py REFERENCE_DIR CANDIDATE_DIR --runs RUN...
 
-Each log must have its exit code in a .status file beside it.
+Each log must have its exit code in a .status file beside it. With --runs
+the logs are RUN.log in each folder, and a table gives each run's verdict.
 """
 
 import argparse
@@ -88,13 +90,9 @@ def position(records, index):
     return tile, index - start
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("reference")
-    parser.add_argument("candidate")
-    args = parser.parse_args()
-
-    traces = [Trace(args.reference), Trace(args.candidate)]
+def compare(reference_path, candidate_path):
+    """Prints the faults of one pair and returns the records of the reference and whether they match."""
+    traces = [Trace(reference_path), Trace(candidate_path)]
     failed = False
     for trace in traces:
         for problem in trace.problems[:SHOWN]:
@@ -118,13 +116,41 @@ def main():
     if differences:
         print(f"FAIL {differences} records differ")
         failed = True
+    if not failed:
+        print(f"NOTE {len(reference)} records in {traces[0].tiles()} tiles compared")
+    return len(reference), not failed
 
-    if failed:
-        print("TRACES DIFFER")
-        return 1
-    print(f"NOTE {len(reference)} records in {traces[0].tiles()} tiles compared")
-    print("TRACES MATCH")
-    return 0
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("reference")
+    parser.add_argument("candidate")
+    parser.add_argument("--runs", nargs="+", metavar="RUN")
+    args = parser.parse_args()
+
+    if not args.runs:
+        _, equal = compare(args.reference, args.candidate)
+        print("TRACES MATCH" if equal else "TRACES DIFFER")
+        return 0 if equal else 1
+
+    # One pair of logs a run
+    rows = []
+    for run in args.runs:
+        print(f"NOTE run {run}")
+        records, equal = compare(os.path.join(args.reference, f"{run}.log"),
+                                 os.path.join(args.candidate, f"{run}.log"))
+        rows.append((run, records, equal))
+
+    print()
+    print(f"Reference {args.reference}, candidate {args.candidate}")
+    print(f"{'Run':<14}{'Records':>9}  Traces")
+    for run, records, equal in rows:
+        print(f"{run:<14}{records:>9}  {'equal' if equal else 'DIFFER'}")
+    if all(equal for _, _, equal in rows):
+        print("TRACES MATCH")
+        return 0
+    print("TRACES DIFFER")
+    return 1
 
 
 if __name__ == "__main__":
