@@ -143,3 +143,64 @@ $(SIM_DIR)/scan/%.v: $(SCAN_LAYOUT_DIR)/%.odb
 scan-shift: $(SCAN_NETLIST)
 	$(call simulate,$(SIM_DIR)/scan/shift.log,--top scan_shift_tb $(SCAN_NETLIST) \
 	    $(SG13G2_MODELS) tb/scan_shift_tb.sv $(SCAN_ARGS))
+
+# =============================================================================
+# Record traces against release 1.2
+# =============================================================================
+
+# Every run of the testbench with +trace, on the release RTL, on the current
+# RTL and, where RELEASE_TRACE_NETLIST names one, on a netlist. The release
+# runs go in from the release folder, so that they read its case files, and
+# are kept there, because they depend on the commit alone.
+RELEASE_TRACE_RUNS    ?= $(SIM_RUNS)
+RELEASE_TRACE_NETLIST ?=
+RELEASE_TRACE_DIR     := $(SIM_DIR)/release
+RELEASE_TRACES        := $(RELEASE_TREE)/traces
+RELEASE_CANDIDATES    := rtl $(if $(RELEASE_TRACE_NETLIST),netlist$(GRADE_SUFFIX))
+
+.PHONY: release-testbench release-traces FORCE
+FORCE:
+
+# The testbench and its cases must be those of the release, or the traces
+# would not be comparable.
+release-testbench:
+	@git diff --quiet $(RELEASE_HASH) -- tb/lublin_cfar_tb.sv tests/cases || \
+	    { echo "FAIL testbench or cases differ from release $(RELEASE_COMMIT):"; \
+	      git diff --stat $(RELEASE_HASH) -- tb/lublin_cfar_tb.sv tests/cases; exit 1; }
+
+# A failed release run is kept beside the traces as RUN.failed.log, never
+# as a trace.
+$(RELEASE_TRACES)/%.log: $(RELEASE_TREE)/design.json | release-testbench
+	@mkdir -p $(@D)
+	@cd $(RELEASE_TREE) && \
+	$(POPPY_SIM) --top lublin_cfar_tb $(SIM_BENCH_ARGS) \
+	    $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	    $(SG13G2_MODELS) $(CURDIR)/tb/lublin_cfar_tb.sv +test=$* +trace > traces/$*.partial 2>&1; \
+	status=$$?; echo $$status > traces/$*.status; \
+	if [ $$status -ne 0 ]; then mv traces/$*.partial traces/$*.failed.log; rm traces/$*.status; \
+	    echo "FAIL release run $*, exit code $$status, see $(RELEASE_TRACES)/$*.failed.log"; exit 1; fi; \
+	mv traces/$*.partial traces/$*.log
+
+$(RELEASE_TRACE_DIR)/rtl/%.log: FORCE | release-testbench
+	@$(call simulate,$@,--top lublin_cfar_tb $(SIM_BENCH_ARGS) $(SG13G2_RTL) $(SG13G2_MODELS) \
+	    tb/lublin_cfar_tb.sv +test=$* +trace)
+
+$(RELEASE_TRACE_DIR)/netlist$(GRADE_SUFFIX)/%.log: FORCE | release-testbench
+	@test -f "$(RELEASE_TRACE_NETLIST)" || { echo "FAIL no netlist $(RELEASE_TRACE_NETLIST)"; exit 1; }
+	@$(call simulate,$@,--top lublin_cfar_tb $(RELEASE_TRACE_NETLIST) $(SG13G2_MODELS) \
+	    tb/lublin_cfar_tb.sv +test=$* +trace)
+
+# Every candidate is compared before the verdict.
+release-traces: $(foreach run,$(RELEASE_TRACE_RUNS),$(RELEASE_TRACES)/$(run).log \
+                    $(foreach candidate,$(RELEASE_CANDIDATES),$(RELEASE_TRACE_DIR)/$(candidate)/$(run).log))
+	@failed=""; \
+	for candidate in $(RELEASE_CANDIDATES); do \
+	    $(PYTHON) scripts/compare_traces.py $(RELEASE_TRACES) $(RELEASE_TRACE_DIR)/$$candidate \
+	        --runs $(RELEASE_TRACE_RUNS) > $(RELEASE_TRACE_DIR)/$$candidate.txt; \
+	    status=$$?; \
+	    grep '^FAIL' $(RELEASE_TRACE_DIR)/$$candidate.txt | head -n 20; \
+	    sed -n '/^Reference/,$$p' $(RELEASE_TRACE_DIR)/$$candidate.txt; \
+	    [ $$status -eq 0 ] || failed="$$failed $$candidate"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "RELEASE TRACES DIFFER:$$failed"; exit 1; fi; \
+	echo "RELEASE TRACES MATCH"
