@@ -204,3 +204,37 @@ release-traces: $(foreach run,$(RELEASE_TRACE_RUNS),$(RELEASE_TRACES)/$(run).log
 	done; \
 	if [ -n "$$failed" ]; then echo "RELEASE TRACES DIFFER:$$failed"; exit 1; fi; \
 	echo "RELEASE TRACES MATCH"
+
+# =============================================================================
+# Load duty of the register banks in the workload run
+# =============================================================================
+
+# The dump holds the whole detector with its arrays, about 0.8 GB for the
+# workload run, and is deleted once it has been read.
+POWER_DIR     := build/power
+LOAD_DUTY_RUN ?= workload
+
+.PHONY: load-duty
+load-duty: $(POWER_DIR)/load_duty_release.txt $(POWER_DIR)/load_duty_current.txt
+
+# $(call load_duty,LABEL,ROOT,DESIGN_JSON)
+define load_duty
+	@mkdir -p $(POWER_DIR)
+	cd $(2) && $(POPPY_SIM) --top lublin_cfar_tb --top load_duty_dump $(SIM_BENCH_ARGS) \
+	    $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(3)"))["files"]))') \
+	    $(SG13G2_MODELS) $(CURDIR)/tb/lublin_cfar_tb.sv $(CURDIR)/scripts/load_duty.sv \
+	    +test=$(LOAD_DUTY_RUN) +vcd_arrays +dump=$(CURDIR)/$(POWER_DIR)/$(1).vcd \
+	    > $(CURDIR)/$(POWER_DIR)/$(1).log 2>&1; echo $$? > $(CURDIR)/$(POWER_DIR)/$(1).status
+	$(PYTHON) scripts/load_duty.py --design $(2)/$(3) --root $(2) --vcd $(POWER_DIR)/$(1).vcd \
+	    --log $(POWER_DIR)/$(1).log --label "$(1), run $(LOAD_DUTY_RUN)" \
+	    $(if $(filter workload,$(LOAD_DUTY_RUN)),--require-window) > $@.partial
+	rm $(POWER_DIR)/$(1).vcd
+	mv $@.partial $@
+	head -n 60 $@
+endef
+
+$(POWER_DIR)/load_duty_release.txt: $(RELEASE_TREE)/design.json scripts/load_duty.py scripts/load_duty.sv | release-testbench
+	$(call load_duty,release,$(RELEASE_TREE),design.json)
+
+$(POWER_DIR)/load_duty_current.txt: FORCE
+	$(call load_duty,current,.,$(DESIGN_JSON))
