@@ -615,3 +615,79 @@ and prints the findings ``x MemRead in lublin_cfar`` and ``x Const in
 lublin_cfar``. The netlist with the planted fault shows that the proof can
 fail. It ends with no answer rather than a difference, which sign-off and
 this make step both count as a failure.
+
+13 Record traces against release 1.2
+====================================
+
+Every change after release 1.2 must leave the record traces of every
+testbench run equal to those of the release (commit ``2287ea9``). ``make
+release-traces`` unpacks the RTL, the design description and the case files
+of ``RELEASE_COMMIT`` with ``git archive`` into ``build/release/HASH`` and
+runs each run of ``design.json`` and ``square_tile`` with ``+trace`` on that
+RTL and on the current RTL. Where ``RELEASE_TRACE_NETLIST`` names a netlist,
+such as a routed ``6_final.v`` of either grade, the runs are repeated on it
+(with ``GRADE=135`` its logs go to ``build/verif/release/netlist_135``).
+Both builds run the testbench of the working tree, and the target fails at
+once when it or the case files differ from those of the release commit.
+
+The release traces depend on the commit alone, so they are kept under
+``build/release/HASH/traces`` and reused. A release run that fails is kept
+as ``RUN.failed.log`` and stops the target. Each candidate is compared run
+by run with ``scripts/compare_traces.py``, which applies the checks of
+section 9.2 to both logs of a run and prints a table of run, record count
+and verdict. The target fails if any run of any candidate differs.
+
+The results below were taken with ``make -j3 SIM_THREADS=1``, one simulator
+thread a run, on the RTL and on a synthesized netlist of the current RTL.
+
+.. table:: Release trace results
+
+   ===========================================  ==========  ===================================
+   Call                                         Wall time   Outcome
+   ===========================================  ==========  ===================================
+   RTL, release traces made                     44 s        13 runs equal
+   RTL, release traces reused                   25 s        13 runs equal
+   RTL and synthesized netlist, traces made     134 s       13 runs equal on each candidate
+   RTL copy storing record bit 0 inverted       --          scenes and ring differ, exit code 2
+   ===========================================  ==========  ===================================
+
+14 Load duty of the register banks
+==================================
+
+``make load-duty`` gives every register bank the fraction of clock cycles in
+which it takes a new value, in the workload run, for release 1.2
+(``build/power/load_duty_release.txt``) and for the current RTL
+(``build/power/load_duty_current.txt``). A bank is a register that a module
+loads on a clock edge, in one instance. An array counts once an entry and
+once as a whole.
+
+The run is simulated with ``scripts/load_duty.sv`` as a second top module,
+which dumps every value change of the detector, arrays included, and marks
+the measured window of the workload run (rows 20 to 27 of the long tile).
+``scripts/load_duty.py`` reads the clocked registers of each module from
+the RTL, follows the instances through the dump and counts, for each bank,
+the clock edges after which any bit has changed. Banks of the ring domain
+count ring clock cycles. Both the whole run and the measured window are
+given. A load of the value already held is not seen, so every duty is a
+lower bound of the load duty. The dump takes about 0.8 GB and is deleted
+once it has been read.
+
+The release run gives 146,099 core clock cycles, 8,192 of them in the
+window, and 535 banks with 9,454 flip-flops. The largest banks are listed
+below.
+
+.. table:: Load duty of the largest banks, release 1.2
+
+   =========================================  ======================  =====  ==========  ===========
+   Instance                                   Bank                    Bits   Whole run   Window
+   =========================================  ======================  =====  ==========  ===========
+   ``u_record_out``                           ``entry``, all 36       2,376  0.364       0.500
+   ``u_record_out``                           ``entry[n]``, each      66     0.010       0.014
+   ``u_front.u_window``                       ``guard_history``       441    0.407       0.500
+   ``u_ring``                                 ``chain``               326    1.000 ring  --
+   ``u_ring``                                 ``held_frame``          326    0.000 ring  --
+   ``u_config``                               ``cfg_table``           320    0.000       0.000
+   ``u_solve.g_lane[n].u_lane``               ``context_trigamma``    100    0.091       0.125
+   ``u_solve.g_lane[n].u_lane``               ``context_base``        88     0.091       0.125
+   ``u_front.u_column_sums``                  ``guard_entering``      64     0.083       0.125
+   =========================================  ======================  =====  ==========  ===========

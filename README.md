@@ -134,6 +134,8 @@ hand as a link to a scratch folder, or left to be made as a plain folder.
 | `make fill-cost` | slack lost to metal fill by path class |
 | `make grade-files` | writes the 135 MHz constraints and design description from the 117.5 MHz ones |
 | `make equivalence`, `make simulation` | proof of the synthesized netlist, every bench run in four states |
+| `make release-traces` | record traces of every bench run compared with release 1.2 (`RELEASE_TRACE_NETLIST=` adds a netlist) |
+| `make load-duty` | load duty of every register bank in the workload run, release 1.2 and current RTL, in `build/power/` |
 | `make ci` | the CI set, as `.ci/run` runs it |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/cfar_tables.py` | regenerates the ROM tables and `doc/tables.rst` |
