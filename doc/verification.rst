@@ -673,8 +673,10 @@ lower bound of the load duty. The dump takes about 0.8 GB and is deleted
 once it has been read.
 
 The release run gives 146,099 core clock cycles, 8,192 of them in the
-window, and 535 banks with 9,454 flip-flops. The largest banks are listed
-below.
+window, and 535 banks with 9,454 flip-flops. The banks agree by name with
+the registers of the synthesized netlist, which holds 9,365. The other 89
+bits lie in 14 banks whose unread bits synthesis removes, such as SRAM
+read-data and product bits. The largest banks are listed below.
 
 .. table:: Load duty of the largest banks, release 1.2
 
