@@ -85,7 +85,6 @@ def read_header(handle, args, modules):
     """Maps dump codes to banks, and finds the clocks and the window marker."""
     top = args.scope.split(".")
     scope = []
-    kinds = []
     owners = []
     banks = {}
     codes = {}
@@ -99,14 +98,13 @@ def read_header(handle, args, modules):
         if words[0] == "$scope":
             kind, name = words[1], words[2]
             scope.append(name)
-            kinds.append(kind)
             parent = owners[-1] if owners else None
             if scope == top:
                 owner = modules.get(args.top)
                 if owner is None:
                     raise SystemExit(f"FAIL no RTL module {args.top}")
             elif parent is None or kind != "module":
-                owner = None if kind != "module" else parent
+                owner = None
             elif name in parent.instances:
                 owner = modules.get(parent.instances[name])
             else:
@@ -114,7 +112,6 @@ def read_header(handle, args, modules):
             owners.append(owner)
         elif words[0] == "$upscope":
             scope.pop()
-            kinds.pop()
             owners.pop()
         elif words[0] == "$var":
             code, name = words[3], words[4]
@@ -173,7 +170,7 @@ def main():
         banks, codes, signals = read_header(handle, args, modules)
         names = {"core": f"{args.scope}.{args.clock}", "ring": f"{args.scope}.{args.ring_clock}",
                  "window": args.window}
-        for role, name in names.items():
+        for name in names.values():
             if name not in signals:
                 raise SystemExit(f"FAIL no signal {name} in {args.vcd}")
         if not banks:
