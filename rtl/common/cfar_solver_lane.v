@@ -87,8 +87,10 @@ module cfar_solver_lane (
     // Lane clock
     // -------------------------------------------------------------------------
 
-    // Every valid bit of the lane keeps the clock running, so the edge that
-    // clears the last one still arrives.
+    // The lane clock drives the pointer and the valid, pass and tag bits. Every
+    // valid bit of the lane keeps it running, so the edge that clears the last
+    // one still arrives. The data gates below take clk, not the lane clock, to
+    // keep every gated register one gate from the root.
     wire lane_busy = entry_valid | stage0_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid | stage6_valid | result_valid;
     wire lane_clk;
 
@@ -105,13 +107,13 @@ module cfar_solver_lane (
 
     // Four entries, because a cell reads its context for the last time 25
     // cycles after entry and the fourth later entry comes 32 cycles after it.
-    reg [1:0]         write_pointer;
-    reg signed [24:0] context_trigamma [0:3];
-    reg signed [21:0] context_base [0:3];
-    reg [15:0]        context_intensity [0:3];
-    reg [3:0]         context_edge;
-    reg [3:0]         context_first;
-    reg [3:0]         context_last;
+    reg [1:0]          write_pointer;
+    wire signed [24:0] context_trigamma [0:3];
+    wire signed [21:0] context_base [0:3];
+    wire [15:0]        context_intensity [0:3];
+    wire [3:0]         context_edge;
+    wire [3:0]         context_first;
+    wire [3:0]         context_last;
 
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -121,16 +123,43 @@ module cfar_solver_lane (
         end
     end
 
-    always @(posedge lane_clk) begin
-        if (entry_valid) begin
-            context_trigamma[write_pointer] <= entry_trigamma;
-            context_base[write_pointer] <= entry_base;
-            context_intensity[write_pointer] <= entry_intensity;
-            context_edge[write_pointer] <= entry_edge;
-            context_first[write_pointer] <= entry_first;
-            context_last[write_pointer] <= entry_last;
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_context
+            wire              write = entry_valid & (write_pointer == entry);
+            wire              context_clk;
+            reg signed [24:0] trigamma;
+            reg signed [21:0] base;
+            reg [15:0]        intensity;
+            reg               edge_flag;
+            reg               first_flag;
+            reg               last_flag;
+
+            cfar_clock_gate u_context_gate (
+                .clk         (clk),
+                .enable      (write),
+                .test_enable (scan_en),
+                .gated_clk   (context_clk)
+            );
+
+            always @(posedge context_clk) begin
+                trigamma <= entry_trigamma;
+                base <= entry_base;
+                intensity <= entry_intensity;
+                edge_flag <= entry_edge;
+                first_flag <= entry_first;
+                last_flag <= entry_last;
+            end
+
+            assign context_trigamma[entry] = trigamma;
+            assign context_base[entry] = base;
+            assign context_intensity[entry] = intensity;
+            assign context_edge[entry] = edge_flag;
+            assign context_first[entry] = first_flag;
+            assign context_last[entry] = last_flag;
         end
-    end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Seed
@@ -193,7 +222,16 @@ module cfar_solver_lane (
         end
     end
 
-    always @(posedge lane_clk) begin
+    wire stage0_clk;
+
+    cfar_clock_gate u_stage0_gate (
+        .clk         (clk),
+        .enable      (entry_valid | stage6_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage0_clk)
+    );
+
+    always @(posedge stage0_clk) begin
         stage0_roughness <= entry_valid ? seed : stage6_roughness;
     end
 
@@ -257,8 +295,17 @@ module cfar_solver_lane (
         end
     end
 
+    wire stage1_clk;
+
+    cfar_clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (stage0_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clk)
+    );
+
     // The last pass reuses the slope multiplier for the digamma segment.
-    always @(posedge lane_clk) begin
+    always @(posedge stage1_clk) begin
         stage1_roughness <= stage0_roughness;
         stage1_index <= segment[5:1];
         stage1_offset <= offset[10:0];
@@ -284,7 +331,16 @@ module cfar_solver_lane (
         end
     end
 
-    always @(posedge lane_clk) begin
+    wire stage2_clk;
+
+    cfar_clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      (stage1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_clk)
+    );
+
+    always @(posedge stage2_clk) begin
         stage2_roughness <= stage1_roughness;
         stage2_index <= stage1_index;
         stage2_product <= stage1_offset * stage1_slope;
@@ -322,7 +378,16 @@ module cfar_solver_lane (
         end
     end
 
-    always @(posedge lane_clk) begin
+    wire stage3_clk;
+
+    cfar_clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      (stage2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage3_clk)
+    );
+
+    always @(posedge stage3_clk) begin
         stage3_roughness <= stage2_roughness;
         stage3_index <= stage2_index;
         stage3_step <= stage2_final ? digamma_sum[23:0] : difference_clamped;
@@ -349,7 +414,18 @@ module cfar_solver_lane (
         end
     end
 
-    always @(posedge lane_clk) begin
+    // The last pass leaves the loop at stage 3, so stage 4 loads only on the
+    // passes that go on to it, as its valid bit does.
+    wire stage4_clk;
+
+    cfar_clock_gate u_stage4_gate (
+        .clk         (clk),
+        .enable      (stage3_valid & ~stage3_final),
+        .test_enable (scan_en),
+        .gated_clk   (stage4_clk)
+    );
+
+    always @(posedge stage4_clk) begin
         stage4_roughness <= stage3_roughness;
         stage4_product <= step_product[39:0];
         stage4_exponent <= stage3_exponent;
@@ -374,7 +450,16 @@ module cfar_solver_lane (
         end
     end
 
-    always @(posedge lane_clk) begin
+    wire stage5_clk;
+
+    cfar_clock_gate u_stage5_gate (
+        .clk         (clk),
+        .enable      (stage4_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage5_clk)
+    );
+
+    always @(posedge stage5_clk) begin
         stage5_roughness <= stage4_roughness;
         stage5_change <= change[27:0];
     end
@@ -400,7 +485,16 @@ module cfar_solver_lane (
         end
     end
 
-    always @(posedge lane_clk) begin
+    wire stage6_clk;
+
+    cfar_clock_gate u_stage6_gate (
+        .clk         (clk),
+        .enable      (stage5_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage6_clk)
+    );
+
+    always @(posedge stage6_clk) begin
         stage6_roughness <= roughness_next;
     end
 
@@ -423,7 +517,18 @@ module cfar_solver_lane (
         end
     end
 
-    always @(posedge lane_clk) begin
+    // The result fields change only with a result, and hold in between. The
+    // threshold unit reads them only with result_valid.
+    wire result_clk;
+
+    cfar_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_next),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
         result_roughness <= stage3_roughness;
         result_index <= stage3_index;
         result_scale <= context_base[stage3_tag] + digamma_step;
