@@ -7,6 +7,7 @@ module cfar_record_out #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        res_valid,
     input  wire [63:0] res_data,
     input  wire        res_first,
@@ -47,7 +48,6 @@ module cfar_record_out #(
     // FIFO
     // -------------------------------------------------------------------------
 
-    reg [65:0]           entry [0:DEPTH-1];
     reg [INDEX_BITS-1:0] write_index;
     reg [INDEX_BITS-1:0] read_index;
 
@@ -61,6 +61,33 @@ module cfar_record_out #(
     assign output_load = rec_ready | ~rec_valid;
     assign pop = output_load & ~fifo_empty;
 
+    // Storage, one clock gate an entry
+    wire [66*DEPTH-1:0] entries;
+
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_entry
+            localparam [INDEX_BITS-1:0] SLOT_INDEX = slot;
+
+            wire       entry_clk;
+            reg [65:0] entry;
+
+            cfar_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (res_valid & (write_index == SLOT_INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= {res_last, res_first, res_data};
+            end
+
+            assign entries[66*slot +: 66] = entry;
+        end
+    endgenerate
+
     // Head entry, as an AND-OR over the entries. An index past the last
     // entry never occurs from reset, and there it reads 0, not an unknown.
     reg [65:0] head;
@@ -69,14 +96,7 @@ module cfar_record_out #(
     always @(*) begin
         head = 66'd0;
         for (position = 0; position < DEPTH; position = position + 1) begin
-            head = head | (entry[position] & {66{read_index == position[INDEX_BITS-1:0]}});
-        end
-    end
-
-    // Storage, no reset
-    always @(posedge clk) begin
-        if (res_valid) begin
-            entry[write_index] <= {res_last, res_first, res_data};
+            head = head | (entries[66*position +: 66] & {66{read_index == position[INDEX_BITS-1:0]}});
         end
     end
 
@@ -109,7 +129,9 @@ module cfar_record_out #(
         end
     end
 
-    // Loaded on a pop alone. An idle output keeps its last record.
+    // Loaded on a pop alone. An idle output keeps its last record. The
+    // register stays ungated, because a registered gate enable would lag the
+    // live pop by one edge, send one record twice and lose the next.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rec_data <= 64'd0;

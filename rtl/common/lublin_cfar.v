@@ -155,6 +155,7 @@ module lublin_cfar #(
     ) u_record_out (
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .res_valid (res_valid),
         .res_data  (res_data),
         .res_first (res_first),
