@@ -5,6 +5,7 @@
 module cfar_cumulant (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               scan_en,
 
     input  wire               cell_strobe,
     input  wire               cell_valid,
@@ -41,6 +42,17 @@ module cfar_cumulant (
     reg [34:0] capture_s2;
     reg [15:0] capture_intensity;
     reg        capture_edge;
+    wire       capture_clk;
+
+    // Each stage gates its data fields on the valid bit that feeds it. The
+    // valid, lane and flag bits stay on clk, so that they clear once the
+    // cell has moved on.
+    cfar_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (cell_strobe & cell_valid),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -56,7 +68,7 @@ module cfar_cumulant (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge capture_clk) begin
         capture_s1 <= cell_s1;
         capture_s2 <= cell_s2;
         capture_intensity <= cell_l;
@@ -80,6 +92,14 @@ module cfar_cumulant (
     reg [38:0] mean_s2_times_15;
     reg [15:0] mean_intensity;
     reg        mean_edge;
+    wire       mean_clk;
+
+    cfar_clock_gate u_mean_gate (
+        .clk         (clk),
+        .enable      (capture_valid),
+        .test_enable (scan_en),
+        .gated_clk   (mean_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -95,7 +115,7 @@ module cfar_cumulant (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge mean_clk) begin
         mean_k1 <= mean_product[41:21];
         mean_s2_times_15 <= s2_times_15;
         mean_intensity <= capture_intensity;
@@ -118,6 +138,14 @@ module cfar_cumulant (
     reg [25:0] moment_k1_square;
     reg [15:0] moment_intensity;
     reg        moment_edge;
+    wire       moment_clk;
+
+    cfar_clock_gate u_moment_gate (
+        .clk         (clk),
+        .enable      (mean_valid),
+        .test_enable (scan_en),
+        .gated_clk   (moment_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -133,7 +161,7 @@ module cfar_cumulant (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge moment_clk) begin
         moment_k1 <= mean_k1;
         moment_m2 <= moment_product[54:30];
         moment_k1_square <= k1_square[41:16];
@@ -153,6 +181,14 @@ module cfar_cumulant (
     wire               trigamma_low = trigamma_full[27] & (trigamma_full[26:24] != 3'b111);
     wire signed [24:0] trigamma_saturated = trigamma_high ? {1'b0, {24{1'b1}}} : trigamma_low ? {1'b1, 24'd0} : trigamma_full[24:0];
     wire signed [21:0] base = $signed({1'b0, moment_k1}) + $signed({{4{scale_offset[17]}}, scale_offset});
+    wire               out_clk;
+
+    cfar_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (moment_valid),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -168,7 +204,7 @@ module cfar_cumulant (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge out_clk) begin
         out_trigamma <= trigamma_saturated;
         out_base <= base;
         out_intensity <= moment_intensity;

@@ -97,6 +97,7 @@ module cfar_solve #(
     cfar_cumulant u_cumulant (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .cell_strobe    (cell_strobe),
         .cell_valid     (cell_valid),
         .cell_lane      (cell_lane),
@@ -169,6 +170,7 @@ module cfar_solve #(
         .clk             (clk),
         .rst_n           (rst_n),
         .rst_n_pin       (rst_n_pin),
+        .scan_en         (scan_en),
         .cfg_edge_decide (cfg_edge_decide),
         .cfg_table       (cfg_table),
         .lane_valid      (lane_valid),

@@ -8,6 +8,7 @@ module cfar_threshold #(
     input  wire                clk,
     input  wire                rst_n,
     input  wire                rst_n_pin,
+    input  wire                scan_en,
 
     input  wire                cfg_edge_decide,
     input  wire [319:0]        cfg_table,
@@ -85,6 +86,16 @@ module cfar_threshold #(
     reg [15:0]        collect_intensity;
     reg               collect_edge;
     reg [15:0]        collect_entry;
+    wire              collect_clk;
+
+    // The fields load only with a lane's result and hold otherwise. The
+    // valid and flag bits stay on clk, so that they clear after the record.
+    cfar_clock_gate u_collect_gate (
+        .clk         (clk),
+        .enable      (select_valid),
+        .test_enable (scan_en),
+        .gated_clk   (collect_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -98,7 +109,7 @@ module cfar_threshold #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge collect_clk) begin
         collect_roughness <= select_roughness;
         collect_scale <= select_scale;
         collect_intensity <= select_intensity;
@@ -134,6 +145,14 @@ module cfar_threshold #(
     wire               decision = exceeds & (~collect_edge | cfg_edge_decide);
     wire [15:0]        log_scale = saturate(scale);
     wire [15:0]        log_threshold = saturate(threshold);
+    wire               record_clk;
+
+    cfar_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (collect_valid),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,7 +167,7 @@ module cfar_threshold #(
     end
 
     // Record fields
-    always @(posedge clk) begin
+    always @(posedge record_clk) begin
         res_data <= {decision, collect_intensity, log_threshold, collect_roughness, log_scale};
     end
 
