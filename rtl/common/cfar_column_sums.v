@@ -5,6 +5,7 @@
 module cfar_column_sums (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // Processing beat
     input  wire        beat_start,
@@ -63,17 +64,41 @@ module cfar_column_sums (
     reg [63:0] window_leaving;
     reg [63:0] guard_entering;
     reg [47:0] guard_leaving;
+    wire       window_leaving_clk;
+    wire       guard_entering_clk;
+    wire       guard_leaving_clk;
 
-    always @(posedge clk) begin
-        if (start_delay[3]) begin
-            window_leaving <= store_data;
-        end
-        if (start_delay[4]) begin
-            guard_entering <= store_data;
-        end
-        if (start_delay[5]) begin
-            guard_leaving <= store_data[63:16];
-        end
+    cfar_clock_gate u_window_leaving_gate (
+        .clk         (clk),
+        .enable      (start_delay[3]),
+        .test_enable (scan_en),
+        .gated_clk   (window_leaving_clk)
+    );
+
+    cfar_clock_gate u_guard_entering_gate (
+        .clk         (clk),
+        .enable      (start_delay[4]),
+        .test_enable (scan_en),
+        .gated_clk   (guard_entering_clk)
+    );
+
+    cfar_clock_gate u_guard_leaving_gate (
+        .clk         (clk),
+        .enable      (start_delay[5]),
+        .test_enable (scan_en),
+        .gated_clk   (guard_leaving_clk)
+    );
+
+    always @(posedge window_leaving_clk) begin
+        window_leaving <= store_data;
+    end
+
+    always @(posedge guard_entering_clk) begin
+        guard_entering <= store_data;
+    end
+
+    always @(posedge guard_leaving_clk) begin
+        guard_leaving <= store_data[63:16];
     end
 
     // -------------------------------------------------------------------------
@@ -93,12 +118,11 @@ module cfar_column_sums (
         end
     end
 
-    always @(posedge clk) begin
-        if (start_delay[4]) begin
-            group <= beat_group;
-            window_zero <= beat_window_zero;
-            guard_zero <= beat_guard_zero;
-        end
+    // Taken with the guard's entering row
+    always @(posedge guard_entering_clk) begin
+        group <= beat_group;
+        window_zero <= beat_window_zero;
+        guard_zero <= beat_guard_zero;
     end
 
     // -------------------------------------------------------------------------
@@ -145,13 +169,46 @@ module cfar_column_sums (
         end
     end
 
-    always @(posedge clk) begin
+    // Data fields of each stage load only with a column, and are read only
+    // while their stage is valid.
+    wire read_clk;
+    wire difference_clk;
+    wire sum_clk;
+
+    cfar_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (launch),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    cfar_clock_gate u_difference_gate (
+        .clk         (clk),
+        .enable      (read_valid),
+        .test_enable (scan_en),
+        .gated_clk   (difference_clk)
+    );
+
+    cfar_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (difference_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always @(posedge read_clk) begin
         read_address <= {group, launch_column};
         read_window_zero <= window_zero;
         read_guard_zero <= guard_zero;
+    end
+
+    always @(posedge difference_clk) begin
         difference_address <= read_address;
         difference_window_zero <= read_window_zero;
         difference_guard_zero <= read_guard_zero;
+    end
+
+    always @(posedge sum_clk) begin
         sum_address <= difference_address;
         sum_window_zero <= difference_window_zero;
         sum_guard_zero <= difference_guard_zero;
@@ -168,12 +225,10 @@ module cfar_column_sums (
         endcase
     end
 
-    always @(posedge clk) begin
-        if (launch) begin
-            read_window_leaving <= window_leaving[16 * launch_column +: 16];
-            read_guard_entering <= guard_entering[16 * launch_column +: 16];
-            read_guard_leaving <= guard_leaving_column;
-        end
+    always @(posedge read_clk) begin
+        read_window_leaving <= window_leaving[16 * launch_column +: 16];
+        read_guard_entering <= guard_entering[16 * launch_column +: 16];
+        read_guard_leaving <= guard_leaving_column;
     end
 
     // -------------------------------------------------------------------------
@@ -187,7 +242,7 @@ module cfar_column_sums (
     reg [15:0] guard_out_log;
     reg [24:0] guard_out_square;
 
-    always @(posedge clk) begin
+    always @(posedge difference_clk) begin
         window_out_log <= read_window_leaving;
         window_out_square <= square(read_window_leaving);
         guard_in_log <= read_guard_entering;
@@ -205,7 +260,7 @@ module cfar_column_sums (
     reg [16:0] guard_delta1;
     reg [25:0] guard_delta2;
 
-    always @(posedge clk) begin
+    always @(posedge sum_clk) begin
         window_delta1 <= {1'b0, add_log} - {1'b0, window_out_log};
         window_delta2 <= {1'b0, add_square} - {1'b0, window_out_square};
         guard_delta1 <= {1'b0, guard_in_log} - {1'b0, guard_out_log};
@@ -226,13 +281,20 @@ module cfar_column_sums (
     wire [19:0] guard_base1 = sum_guard_zero ? 20'd0 : guard_old[19:0];
     wire [28:0] guard_base2 = sum_guard_zero ? 29'd0 : guard_old[60:32];
 
-    always @(posedge clk) begin
-        if (sum_valid) begin
-            window_sum1 <= window_base1 + {{4{window_delta1[16]}}, window_delta1};
-            window_sum2 <= window_base2 + {{4{window_delta2[25]}}, window_delta2};
-            guard_sum1 <= guard_base1 + {{3{guard_delta1[16]}}, guard_delta1};
-            guard_sum2 <= guard_base2 + {{3{guard_delta2[25]}}, guard_delta2};
-        end
+    wire total_clk;
+
+    cfar_clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (total_clk)
+    );
+
+    always @(posedge total_clk) begin
+        window_sum1 <= window_base1 + {{4{window_delta1[16]}}, window_delta1};
+        window_sum2 <= window_base2 + {{4{window_delta2[25]}}, window_delta2};
+        guard_sum1 <= guard_base1 + {{3{guard_delta1[16]}}, guard_delta1};
+        guard_sum2 <= guard_base2 + {{3{guard_delta2[25]}}, guard_delta2};
     end
 
     // -------------------------------------------------------------------------
@@ -269,6 +331,8 @@ module cfar_column_sums (
 
     cfar_sram_512x64 u_window_sums (
         .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .enable     (window_enable),
         .write      (window_write),
         .address    (window_address),
@@ -278,6 +342,8 @@ module cfar_column_sums (
 
     cfar_sram_512x64 u_guard_sums (
         .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .enable     (guard_enable),
         .write      (guard_write),
         .address    (guard_address),

@@ -5,6 +5,7 @@
 module cfar_front (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // Pixel stream
     input  wire        pix_valid,
@@ -64,6 +65,7 @@ module cfar_front (
     cfar_intake u_intake (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .pix_valid           (pix_valid),
         .pix_ready           (pix_ready),
         .pix_data            (pix_data),
@@ -94,6 +96,7 @@ module cfar_front (
     cfar_line_store u_line_store (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .beat_start          (beat_start),
         .beat_row_mod        (beat_row_mod),
         .beat_group          (beat_group),
@@ -108,6 +111,7 @@ module cfar_front (
     cfar_column_sums u_column_sums (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .beat_start        (beat_start),
         .beat_group        (beat_group),
         .beat_window_zero  (beat_window_zero),
@@ -125,6 +129,7 @@ module cfar_front (
     cfar_window u_window (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .frame_phase (frame_phase),
         .beat_start  (beat_start),
         .beat_group  (beat_group),

@@ -5,6 +5,7 @@
 module cfar_intake (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // Pixel stream
     input  wire        pix_valid,
@@ -149,7 +150,18 @@ module cfar_intake (
         end
     end
 
-    always @(posedge clk) begin
+    // Pixel data is kept only where ready was high, since a transfer needs
+    // both and every other word is ignored.
+    wire pin_clk;
+
+    cfar_clock_gate u_pin_gate (
+        .clk         (clk),
+        .enable      (pix_ready),
+        .test_enable (scan_en),
+        .gated_clk   (pin_clk)
+    );
+
+    always @(posedge pin_clk) begin
         pin_data <= pix_data;
     end
 
@@ -256,14 +268,21 @@ module cfar_intake (
         end
     end
 
+    wire hold_clk;
+
+    cfar_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_load),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
     genvar pixel;
 
     generate
         for (pixel = 0; pixel < 4; pixel = pixel + 1) begin : gen_normalize
-            always @(posedge clk) begin
-                if (hold_load) begin
-                    hold_normalized[16 * pixel +: 16] <= normalize(pin_data[16 * pixel +: 16]);
-                end
+            always @(posedge hold_clk) begin
+                hold_normalized[16 * pixel +: 16] <= normalize(pin_data[16 * pixel +: 16]);
             end
         end
     endgenerate
@@ -350,15 +369,23 @@ module cfar_intake (
         end
     end
 
-    always @(posedge clk) begin
-        if (issue) begin
-            beat_row_mod <= row_mod;
-            beat_group <= group;
-            beat_window_zero <= (row == 13'd0);
-            beat_guard_zero <= ((row == 13'd0) & ~early_group) | ((row == 13'd1) & early_group);
-            beat_edge <= cut_row_low | cut_row_high | (group < 7'd6);
-            beat_logs <= logs_next;
-        end
+    // Beat data
+    wire beat_clk;
+
+    cfar_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat_row_mod <= row_mod;
+        beat_group <= group;
+        beat_window_zero <= (row == 13'd0);
+        beat_guard_zero <= ((row == 13'd0) & ~early_group) | ((row == 13'd1) & early_group);
+        beat_edge <= cut_row_low | cut_row_high | (group < 7'd6);
+        beat_logs <= logs_next;
     end
 
     // -------------------------------------------------------------------------
@@ -380,23 +407,55 @@ module cfar_intake (
         end
     end
 
-    always @(posedge clk) begin
-        if (start_delay[5]) begin
-            add_upper <= beat_logs[63:32];
-            add_operand <= beat_logs[15:0];
-        end
-        if (start_delay[7]) begin
-            add_operand <= beat_logs[31:16];
-        end
-        if (start_delay[9]) begin
-            add_operand <= add_upper[15:0];
-        end
+    wire operand_load = start_delay[5] | start_delay[7] | start_delay[9] | start_delay[11];
+    wire operand_taken = start_delay[6] | start_delay[8] | start_delay[10] | start_delay[12];
+    wire upper_clk;
+    wire operand_clk;
+    wire entering_clk;
+
+    // Upper columns
+    cfar_clock_gate u_upper_gate (
+        .clk         (clk),
+        .enable      (start_delay[5]),
+        .test_enable (scan_en),
+        .gated_clk   (upper_clk)
+    );
+
+    always @(posedge upper_clk) begin
+        add_upper <= beat_logs[63:32];
+    end
+
+    // Column operand
+    cfar_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (operand_load),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always @(posedge operand_clk) begin
         if (start_delay[11]) begin
             add_operand <= add_upper[31:16];
+        end else if (start_delay[9]) begin
+            add_operand <= add_upper[15:0];
+        end else if (start_delay[7]) begin
+            add_operand <= beat_logs[31:16];
+        end else begin
+            add_operand <= beat_logs[15:0];
         end
     end
 
-    always @(posedge clk) begin
+    // The operand changes only at its four loads of a beat, so its log and
+    // square load on the edge after each and hold the same values as when
+    // they reloaded at every edge.
+    cfar_clock_gate u_entering_gate (
+        .clk         (clk),
+        .enable      (operand_taken),
+        .test_enable (scan_en),
+        .gated_clk   (entering_clk)
+    );
+
+    always @(posedge entering_clk) begin
         add_log <= add_operand;
         add_square <= square(add_operand);
     end

@@ -5,6 +5,7 @@
 module cfar_line_store (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // Processing beat
     input  wire        beat_start,
@@ -123,6 +124,8 @@ module cfar_line_store (
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : gen_bank
             cfar_sram_512x64 u_sram (
                 .clk        (clk),
+                .rst_n      (rst_n),
+                .scan_en    (scan_en),
                 .enable     (port_enable[bank]),
                 .write      (port_write),
                 .address    (port_address),

@@ -5,6 +5,7 @@
 module cfar_window (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // Frame timing and processing beat
     input  wire [2:0]  frame_phase,
@@ -86,9 +87,19 @@ module cfar_window (
         if (start_delay[6]) begin
             group <= beat_group;
         end
-        if (start_delay[9]) begin
-            cut_logs <= store_data;
-        end
+    end
+
+    wire cut_clk;
+
+    cfar_clock_gate u_cut_gate (
+        .clk         (clk),
+        .enable      (start_delay[9]),
+        .test_enable (scan_en),
+        .gated_clk   (cut_clk)
+    );
+
+    always @(posedge cut_clk) begin
+        cut_logs <= store_data;
     end
 
     // -------------------------------------------------------------------------
@@ -137,7 +148,6 @@ module cfar_window (
         read_position <= {group, launch_column};
         write_position <= read_position;
         accumulate_column <= write_position[1:0];
-        output_column <= accumulate_column;
     end
 
     // -------------------------------------------------------------------------
@@ -168,6 +178,8 @@ module cfar_window (
 
     cfar_sram_64x64 u_column_delay (
         .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .enable     (delay_enable),
         .write      (delay_write),
         .address    (delay_address),
@@ -180,10 +192,17 @@ module cfar_window (
     wire [GUARD_BITS-1:0]             guard_column = {guard_sum2, guard_sum1};
     wire [GUARD_BITS-1:0]             guard_oldest = guard_history[GUARD_BITS*GUARD_DEPTH-1 -: GUARD_BITS];
 
-    always @(posedge clk) begin
-        if (accumulate_valid) begin
-            guard_history <= {guard_history[GUARD_BITS*(GUARD_DEPTH-1)-1:0], guard_column};
-        end
+    wire accumulate_clk;
+
+    cfar_clock_gate u_accumulate_gate (
+        .clk         (clk),
+        .enable      (accumulate_valid),
+        .test_enable (scan_en),
+        .gated_clk   (accumulate_clk)
+    );
+
+    always @(posedge accumulate_clk) begin
+        guard_history <= {guard_history[GUARD_BITS*(GUARD_DEPTH-1)-1:0], guard_column};
     end
 
     // -------------------------------------------------------------------------
@@ -235,21 +254,42 @@ module cfar_window (
     wire [22:0] guard_out1 = guard_out ? {3'd0, guard_oldest[19:0]} : 23'd0;
     wire [31:0] guard_out2 = guard_out ? {3'd0, guard_oldest[48:20]} : 32'd0;
 
-    always @(posedge clk) begin
-        if (accumulate_valid) begin
-            window1 <= (takeover ? window_next1 : window1) + window_in1 - window_out1;
-            window2 <= (takeover ? window_next2 : window2) + window_in2 - window_out2;
-            guard1 <= (takeover ? guard_next1 : guard1) + guard_in1 - guard_out1;
-            guard2 <= (takeover ? guard_next2 : guard2) + guard_in2 - guard_out2;
-            if (overlap) begin
-                window_next1 <= (window_restart ? 26'd0 : window_next1) + {5'd0, window_sum1};
-                window_next2 <= (window_restart ? 35'd0 : window_next2) + {5'd0, window_sum2};
-            end
-            if (guard_next) begin
-                guard_next1 <= (guard_restart ? 23'd0 : guard_next1) + {3'd0, guard_sum1};
-                guard_next2 <= (guard_restart ? 32'd0 : guard_next2) + {3'd0, guard_sum2};
-            end
-        end
+    always @(posedge accumulate_clk) begin
+        window1 <= (takeover ? window_next1 : window1) + window_in1 - window_out1;
+        window2 <= (takeover ? window_next2 : window2) + window_in2 - window_out2;
+        guard1 <= (takeover ? guard_next1 : guard1) + guard_in1 - guard_out1;
+        guard2 <= (takeover ? guard_next2 : guard2) + guard_in2 - guard_out2;
+        output_column <= accumulate_column;
+    end
+
+    // The new row's sums load only in the first groups of a row. Their
+    // selects carry no reset, and accumulate_valid holds both enables low
+    // until the first column.
+    wire window_next_clk;
+    wire guard_next_clk;
+
+    cfar_clock_gate u_window_next_gate (
+        .clk         (clk),
+        .enable      (accumulate_valid & overlap),
+        .test_enable (scan_en),
+        .gated_clk   (window_next_clk)
+    );
+
+    cfar_clock_gate u_guard_next_gate (
+        .clk         (clk),
+        .enable      (accumulate_valid & guard_next),
+        .test_enable (scan_en),
+        .gated_clk   (guard_next_clk)
+    );
+
+    always @(posedge window_next_clk) begin
+        window_next1 <= (window_restart ? 26'd0 : window_next1) + {5'd0, window_sum1};
+        window_next2 <= (window_restart ? 35'd0 : window_next2) + {5'd0, window_sum2};
+    end
+
+    always @(posedge guard_next_clk) begin
+        guard_next1 <= (guard_restart ? 23'd0 : guard_next1) + {3'd0, guard_sum1};
+        guard_next2 <= (guard_restart ? 32'd0 : guard_next2) + {3'd0, guard_sum2};
     end
 
     // -------------------------------------------------------------------------
@@ -275,12 +315,19 @@ module cfar_window (
         end
     end
 
-    always @(posedge clk) begin
-        if (output_valid) begin
-            cell_s1 <= window1 - {3'd0, guard1};
-            cell_s2 <= window2 - {3'd0, guard2};
-            cell_l <= cut_logs[16 * output_column +: 16];
-        end
+    wire cell_clk;
+
+    cfar_clock_gate u_cell_gate (
+        .clk         (clk),
+        .enable      (output_valid),
+        .test_enable (scan_en),
+        .gated_clk   (cell_clk)
+    );
+
+    always @(posedge cell_clk) begin
+        cell_s1 <= window1 - {3'd0, guard1};
+        cell_s2 <= window2 - {3'd0, guard2};
+        cell_l <= cut_logs[16 * output_column +: 16];
     end
 
 endmodule

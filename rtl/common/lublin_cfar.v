@@ -97,6 +97,7 @@ module lublin_cfar #(
     cfar_front u_front (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .pix_valid   (pix_valid),
         .pix_ready   (pix_ready),
         .pix_data    (pix_data),

@@ -4,6 +4,8 @@
 
 module cfar_sram_512x64 (
     input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
     input  wire [8:0]  address,
@@ -33,9 +35,29 @@ module cfar_sram_512x64 (
         .A_BIST_BM   (64'd0)
     );
 
+    // Read flag, set at the access edge of a read
+    reg  read_pending;
+    wire read_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= enable & ~write;
+        end
+    end
+
     // Read data register. Nothing is placed in front of it, because the
-    // access takes most of the period.
-    always @(posedge clk) begin
+    // access takes most of the period. Its clock opens only on the edge after
+    // a read, and the macro holds its output until the next read.
+    cfar_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         read_data <= macro_data;
     end
 

@@ -4,6 +4,8 @@
 
 module cfar_sram_512x64 (
     input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
     input  wire [8:0]  address,
@@ -43,9 +45,30 @@ module cfar_sram_512x64 (
         .dout1  ()
     );
 
-    // Read data register. The macros drive their data after the falling edge,
-    // and this register gives the same two-cycle read as the SG13G2 build.
-    always @(posedge clk) begin
+    // Read flag, set at the access edge of a read
+    reg  read_pending;
+    wire read_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= enable & ~write;
+        end
+    end
+
+    // Read data register. The macros drive their data after the falling
+    // edge, and this register gives the same two-cycle read as the SG13G2
+    // build. Its clock opens only on the edge after a read, so it keeps the
+    // last word read while the macro output is undefined.
+    cfar_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         read_data <= {high_data, low_data};
     end
 
