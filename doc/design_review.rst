@@ -17,7 +17,9 @@ hand-off, settled in the layout scripts, the RTL change after freeze
 (specification, section 7.1) and the views. Rows G1 to G3 are findings on
 the plan of the 135 MHz grade, with its budgets recomputed from the
 reports of run 09, settled in the grade's budget (specification, section
-8), the final extraction and the electromigration checks. Run names are the testbench
+8), the final extraction and the electromigration checks. Rows P1 to P3
+are findings on the plan of the power recovery, settled in the clock gates
+of the specification, section 9. Run names are the testbench
 runs of the verification plan, section 4, and layout runs are those of
 ``runs/runs.rst``.
 
@@ -160,4 +162,18 @@ runs of the verification plan, section 4, and layout runs are those of
      - medium
      - Limits and units taken from the process specification (mA per via, mA per um of width, 105 C) before the checks were written (integration notes, section 7)
      - ``make em-grid`` and ``make em-signal`` on both grades, each seen to fail on a bad input
-
+   * - P1
+     - Lane stage 4 gated on stage 3's valid bit alone: the pixel leaves stage 3, stage 4 gets no edge and its valid bit stays set, stages 5 and 6 load the pixel again, and the next lane entry meets a set stage 6 valid bit. A stuck column-sum valid bit turns macro reads into writes
+     - high
+     - Valid, pass and tag bits stay on the ungated clock or on the lane gate, whose enable holds every valid bit of the lane. Only data fields are gated (specification, section 9.3)
+     - every run on the RTL and on both routed netlists, with the lane assertions live; record traces against release 1.2 (verification, section 13)
+   * - P2
+     - The record output register gated from a registered pop: ``rec_ready`` rises, the live pop moves past record B while the registered enable is still 0, so record A is sent twice and B is lost
+     - medium
+     - The 66 record output flip-flops stay on the ungated clock
+     - stalls (random ``rec_ready``)
+   * - P3
+     - The estimate missed the lowest-duty banks and mis-stated the macros, and the banks it listed gave at most 7.2 mW of clock pins against 8.76 mW needed
+     - medium
+     - Gates per entry on the output FIFO storage and the lane context by their write decode. The breakdown of release 1.2 gives the expected saving of each change before the RTL change (specification, sections 9.1 and 9.3)
+     - ``make power-breakdown`` before and after on both grades, and sign-off's power figure on both release layouts
