@@ -83,6 +83,14 @@ POWER_SIGNOFF ?= $(HANDOFF_SIGNOFF)
 POWER_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 POWER_OTHER   ?=
 
+# Power of the configured block with the stream idle, from the end of the
+# stalls run, on the grade's final layout
+IDLE_CONFIG := signoff/lublin_cfar$(GRADE_SUFFIX)_idle.toml
+
+.PHONY: idle-power
+idle-power: $(LAYOUT_RESULTS)/6_final.def
+	signoff run $(IDLE_CONFIG) --only power -j 4 --out build/signoff/idle$(GRADE_SUFFIX)
+
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p build/power
@@ -147,6 +155,8 @@ signoff:
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory power-breakdown
+	$(MAKE) --no-print-directory idle-power
 
 # The kit's extra rules and the density rules, over an hour on this die
 signoff-decks: $(FINAL).gds
