@@ -31,3 +31,16 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
   }
 }
+
+# Die margin
+# The margin between the core and the die edge is narrower than a gcell,
+# and the router took the east margin as a channel past the macro column,
+# where a partial gcell filled up. The east and south margins hold no pin,
+# so Metal2 to Metal4 are closed there.
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+foreach name {Metal2 Metal3 Metal4} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  odb::dbObstruction_create $block $layer [$core xMax] [$die yMin] [$die xMax] [$die yMax]
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$core yMin]
+}
