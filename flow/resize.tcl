@@ -23,9 +23,15 @@ foreach region [$block getRegions] {
 }
 
 # =============================================================================
-# Ties and port buffers
+# Clock gates
 # =============================================================================
 
 set hooks [file dirname [info script]]
+source [file join $hooks clock_gates.tcl]
+
+# =============================================================================
+# Ties and port buffers
+# =============================================================================
+
 source [file join $hooks ties.tcl]
 source [file join $hooks port_buffers.tcl]
