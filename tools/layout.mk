@@ -22,7 +22,7 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                 $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 LAYOUT_HOOKS := $(addprefix $(CURDIR)/flow/,pins.tcl pin_order.txt macros.tcl \
-                  scan_swap.tcl pdn.tcl scan_stitch.tcl tracks.tcl ties.tcl resize.tcl \
+                  scan_swap.tcl pdn.tcl scan_stitch.tcl tracks.tcl ties.tcl resize.tcl clock_gates.tcl \
                   port_buffers.tcl sram_clocks.tcl clock_tree.tcl global_route.tcl extraction.tcl) \
                 $(CURDIR)/tools/final_report.tcl
 
@@ -47,7 +47,8 @@ LAYOUT_FILES_2_1_floorplan        := flow/pins.tcl flow/pin_order.txt \
                                      flow/tracks.tcl flow/ties.tcl
 LAYOUT_FILES_2_2_floorplan_macro  := flow/scan_swap.tcl flow/macros.tcl
 LAYOUT_FILES_2_4_floorplan_pdn    := flow/pdn.tcl
-LAYOUT_FILES_3_3_place_gp         := flow/scan_stitch.tcl flow/resize.tcl flow/port_buffers.tcl
+LAYOUT_FILES_3_3_place_gp         := flow/scan_stitch.tcl flow/resize.tcl flow/clock_gates.tcl \
+                                     flow/port_buffers.tcl
 LAYOUT_FILES_4_1_cts              := flow/sram_clocks.tcl flow/clock_tree.tcl
 LAYOUT_FILES_5_1_grt              := flow/global_route.tcl
 LAYOUT_FILES_5_3_fillcell         := flow/fill_rules.py
