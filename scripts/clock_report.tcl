@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_report.tcl  Insertion delay, skew and SRAM clock order
+# clock_report.tcl  Insertion delay, skew, SRAM clock order and gates
 # =============================================================================
 #
 # openroad -no_init -exit scripts/clock_report.tcl, with the environment:
@@ -143,6 +143,121 @@ foreach inst [get_cells -hierarchical *u_macro] {
     puts $report "$name: macro clock arrives after its read-data registers"
     incr failures
   }
+}
+
+# =============================================================================
+# Clock gates
+# =============================================================================
+
+# Register clock pins behind each gate, through the buffers and inverters
+# of its branch. Other cells on a gated net are not followed.
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [get_nets -of_objects [gate_pin $gate GCLK]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[get_property $load lib_pin_name] eq "CLK"} {
+        if {![string match *slgcp* $master]} {
+          lappend pins $load
+        }
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc gate_pin {gate name} {
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == $name"]
+  if {[llength $pin] != 1} {
+    error "no pin $name on [get_full_name $gate]"
+  }
+  return $pin
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc worst_slack {pin kind} {
+  set value [get_property $pin slack_$kind]
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e6} {
+    error "no $kind slack at [get_full_name $pin]"
+  }
+  return $value
+}
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set gated {}
+set rows {}
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ sg13g2_slgcp*"] {
+  set name [get_full_name $gate]
+  set inst [sta::sta_to_db_inst $gate]
+  set pins [gated_clock_pins $gate]
+  if {[llength $pins] == 0} {
+    puts $report "$name: gate drives no register"
+    incr failures
+    continue
+  }
+  lassign [centre $inst] gate_x gate_y
+  set sum_x 0.0
+  set sum_y 0.0
+  set far 0.0
+  set arrivals 0.0
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    lassign [centre [sta::sta_to_db_inst $cell]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set far [expr {max($far, abs($x - $gate_x) + abs($y - $gate_y))}]
+    set arrivals [expr {$arrivals + [arrival $pin max]}]
+    dict set gated [get_full_name $cell] 1
+  }
+  set count [llength $pins]
+  set offset [expr {(abs($sum_x / $count - $gate_x) + abs($sum_y / $count - $gate_y)) / $micron}]
+  lappend rows [list $name $count $offset [expr {$far / $micron}] \
+    [arrival [gate_pin $gate CLK] max] [expr {$arrivals / $count}] \
+    [worst_slack [gate_pin $gate GATE] max] [worst_slack [gate_pin $gate GATE] min]]
+}
+
+puts $report ""
+puts $report [format "%-60s %5s %9s %9s %8s %8s %8s %8s" gate regs centre_um far_um gate_ns regs_ns setup_ns hold_ns]
+foreach row [lsort -index 0 $rows] {
+  puts $report [format "%-60s %5d %9.1f %9.1f %8.3f %8.3f %8.3f %8.3f" {*}$row]
+}
+
+# Gated branches against the registers on the free tree
+set sums {0.0 0.0}
+set counts {0 0}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property [get_lib_cells -of_objects $cell] is_memory] || \
+      [string match *slgcp* [get_property $cell ref_name]]} {
+    continue
+  }
+  set index [dict exists $gated [get_full_name $cell]]
+  lset sums $index [expr {[lindex $sums $index] + [arrival $pin max]}]
+  lset counts $index [expr {[lindex $counts $index] + 1}]
+}
+puts $report ""
+puts $report [format "%-9s %-6s %8s %8s %8s %8s %8s %8s" clock corner gates free_regs free_ns gated_regs gated_ns worst_far]
+if {[llength $rows] == 0 || [lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+  puts $report "clk: no clock gate or no free register found"
+  incr failures
+} else {
+  set worst_far [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]]
+  puts $report [format "%-9s %-6s %8d %8d %8.3f %8d %8.3f %8.1f" clk $corner [llength $rows] \
+    [lindex $counts 0] [expr {[lindex $sums 0] / [lindex $counts 0]}] \
+    [lindex $counts 1] [expr {[lindex $sums 1] / [lindex $counts 1]}] $worst_far]
 }
 
 puts $report ""
