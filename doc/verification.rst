@@ -580,6 +580,16 @@ corners. On the layout of run 03 it fails for line store 1, whose clock is
 0.113 ns late at the slow corner. Runs 06 and 09, with the planned SRAM
 branch of the specification, section 4.1, pass at all three corners.
 
+For each clock gate the report then follows the gated net through the
+buffers and inverters of its branch to the register clock pins. It lists
+the number of registers, the distance from the gate to their centre and to
+the farthest of them, the clock arrival at the gate and the mean arrival
+at its registers, and the setup and hold slack at the gate's enable pin
+at that corner. A last line gives the mean arrival of the gated registers
+against that of the registers on the free tree. A gate that drives no
+register fails the report, as it did on a copy of a routed DEF with the
+clock output of one FIFO entry's gate disconnected.
+
 12 Equivalence
 ==============
 
