@@ -499,6 +499,36 @@ The longest SRAM clock net of the 135 MHz layout (663 um) carries
 1.2 V, and at 1.32 V the currents are about 10 to 20% higher, which the
 margins cover. Contacts inside the cells were not checked.
 
+The SG13G2 Process Specification (Rev. 1.2) states its limits for 11 years
+at 105 C only, while the block is timed at 125 C. Neither section 2.15 nor
+the note on how the limits were measured (Attachment A, item A.v) gives a
+derating, an activation energy or limits for another temperature or
+lifetime. The note names 125 C only for a different process (SG13RH,
+20 years). The checks therefore keep the 105 C limits, and their margin
+has to cover the difference.
+
+That difference can only be estimated. Black's equation with an assumed
+activation energy of 0.9 eV, a usual value for aluminium lines and not one
+given by the specification, makes a line at its 105 C limit fail four
+times sooner at 125 C (after about 2.7 years instead of 11). To keep
+11 years at 125 C, the limits are scaled by 0.50 with a current exponent
+of 2 and by 0.25 with an exponent of 1. The table below gives the worst
+ratios of run 11 against the 105 C limits and against both estimates.
+
+.. table:: Worst element against the 105 C limits and the estimated 125 C limits, 11 years
+
+   ==========  =====================  ======  ===================  ===================
+   Grade       Check                  105 C   125 C, n = 2 (0.50)  125 C, n = 1 (0.25)
+   ==========  =====================  ======  ===================  ===================
+   117.5 MHz   Supply grid            0.139   0.28                 0.56
+   117.5 MHz   Clock and signal nets  0.110   0.22                 0.44
+   135 MHz     Supply grid            0.133   0.27                 0.53
+   135 MHz     Clock and signal nets  0.095   0.19                 0.38
+   ==========  =====================  ======  ===================  ===================
+
+On the harsher estimate and with 20% more current at 1.32 V, the worst
+element is still at 0.67 of its limit.
+
 8 Known limitations
 ===================
 

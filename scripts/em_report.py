@@ -25,6 +25,9 @@ from collections import defaultdict
 # process specification, Rev. 1.2. A wire is allowed mA per um of drawn
 # width, or a fixed current in mA up to the width given. A via is allowed
 # mA per cut, whatever the cut size, which the LEF cannot express.
+# The specification gives no rule for other temperatures or lifetimes, so
+# the same figures are held at the 125 C timing corner and the margin of
+# the check has to cover the difference.
 WIRE_LIMITS = {
     "Metal1":    (1.0, 0.36, 0.36),
     "Metal2":    (2.0, 0.60, 0.30),
