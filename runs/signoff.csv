@@ -1,31 +1,31 @@
 name,figure,value
 lublin_cfar,bench_cycles_per_kpixel,2000
 lublin_cfar,bench_tile_cycles_per_kpixel,14050
-lublin_cfar,cell_area_um2,1.06046e+06
+lublin_cfar,cell_area_um2,981765
 lublin_cfar,core_area_um2,4.23645e+06
 lublin_cfar,die_area_um2,4.32593e+06
-lublin_cfar,excepted_endpoints,3518
+lublin_cfar,excepted_endpoints,3540
 lublin_cfar,exceptions,22
-lublin_cfar,hold_slack_ns,0.033621
+lublin_cfar,hold_slack_ns,0.046601
 lublin_cfar,max_delays_ns,98.51
 lublin_cfar,period_ns,8.51
-lublin_cfar,power_mw,86.7595
-lublin_cfar,setup_slack_ns,1.22333
-lublin_cfar,synth_cells,50662
-lublin_cfar,timed_endpoints,41252
-lublin_cfar,wire_length_um,3.39759e+06
+lublin_cfar,power_mw,52.8555
+lublin_cfar,setup_slack_ns,1.09612
+lublin_cfar,synth_cells,39003
+lublin_cfar,timed_endpoints,41550
+lublin_cfar,wire_length_um,3.09045e+06
 lublin_cfar_135,bench_cycles_per_kpixel,2000
 lublin_cfar_135,bench_tile_cycles_per_kpixel,14050
-lublin_cfar_135,cell_area_um2,1.06273e+06
+lublin_cfar_135,cell_area_um2,983802
 lublin_cfar_135,core_area_um2,4.23645e+06
 lublin_cfar_135,die_area_um2,4.32593e+06
-lublin_cfar_135,excepted_endpoints,3518
+lublin_cfar_135,excepted_endpoints,3540
 lublin_cfar_135,exceptions,22
-lublin_cfar_135,hold_slack_ns,0.029362
+lublin_cfar_135,hold_slack_ns,0.037804
 lublin_cfar_135,max_delays_ns,105.917
 lublin_cfar_135,period_ns,7.407
-lublin_cfar_135,power_mw,99.419
-lublin_cfar_135,setup_slack_ns,0.282668
-lublin_cfar_135,synth_cells,50662
-lublin_cfar_135,timed_endpoints,41252
-lublin_cfar_135,wire_length_um,3.40068e+06
+lublin_cfar_135,power_mw,59.4523
+lublin_cfar_135,setup_slack_ns,0.364332
+lublin_cfar_135,synth_cells,39003
+lublin_cfar_135,timed_endpoints,41550
+lublin_cfar_135,wire_length_um,3.12307e+06
