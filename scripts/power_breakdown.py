@@ -51,9 +51,9 @@ MACRO_GROUPS = [
 ]
 
 CLOCK_PIN_GROUPS = [
-    ("output FIFO storage",         r"u_record_out\.entry\["),
-    ("lane context",                r"u_solve\.g_lane\[\d\]\.u_lane\.context_"),
-    ("lane stages",                 r"u_solve\.g_lane\[\d\]\.u_lane\.stage\d"),
+    ("output FIFO storage",         r"u_record_out\.(g_entry\[\d+\]\.)?entry\["),
+    ("lane context",                r"u_solve\.g_lane\[\d\]\.u_lane\.(context_|g_context\[)"),
+    ("lane stages",                 r"u_solve\.g_lane\[\d\]\.u_lane\.(stage\d|result_)"),
     ("wrapper read data",           r"\.read_data\["),
     ("window",                      r"u_front\.u_window\."),
     ("column sums",                 r"u_front\.u_column_sums\."),
