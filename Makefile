@@ -101,9 +101,9 @@ power-breakdown:
 # Pictures
 # =============================================================================
 
-# The routed block, scaled down for the run records (runs/10_route_135.png
-# with GRADE=135)
-runs/06_route.png runs/08_route.png runs/10_route_135.png: $(LAYOUT_REPORTS)/6_final.png
+# The routed block, scaled down for the run records (the *_135.png
+# pictures with GRADE=135)
+runs/06_route.png runs/08_route.png runs/10_route_135.png runs/12_route.png runs/12_route_135.png: $(LAYOUT_REPORTS)/6_final.png
 	convert $< -resize 800x -colors 256 PNG8:$@
 
 # The gcell edges that the final route guides fill most, over the routed cells

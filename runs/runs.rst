@@ -193,3 +193,23 @@ rows the markers of the kit's decks.
      - 1,060,464 / 1,062,700
      - 11_release.rst
 
+   * - 12T
+     - bc51179
+     - first gated build, both grades, partial sign-off (power, slack, clocks): 51.77 / 60.52 mW; one Metal4 edge over at each 117.5 MHz route; gates up to 356 um from their registers
+     - +1.259 / +0.377
+     - 0
+     - +0.023 / +0.043
+     - 1 / 0
+     - 0
+     - n/a
+     - 12_power_recovery.rst
+   * - 12
+     - f7ea015
+     - release 1.3 from a clean checkout, both grades PASS with release bars; 52.86 / 59.45 mW; decks: 2 density rules pending; hand-off read-back passes on both
+     - +1.096 / +0.364
+     - 0
+     - +0.047 / +0.038
+     - 0 / 0
+     - 0
+     - 981,765 / 983,802
+     - 12_power_recovery.rst
