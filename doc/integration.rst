@@ -15,10 +15,11 @@ Metal1 holds the rails and the cell pins. TopMetal2 is free for the chip
 grid. The outline is derived in the specification from
 the measured cell and macro area at 53% utilization, 1.2 wide per 1 tall.
 
-The figures of these notes come from run 11, the release build of both
-speed grades at commit ``2287ea9`` (RTL of commit ``87d11da``), and its
-sign-off. The 117.5 MHz layout of run 11 is the same as that of run 09
-(equal DEF), so figures named for run 09 hold for it. The
+The figures of these notes come from run 12, the release build of both
+speed grades at commit ``f7ea015`` (release 1.3, with the clock gates of
+the power recovery), and its sign-off, where no other run is named. Figures
+named for runs 09 and 11 belong to release 1.2 and are kept where the
+change does not touch them. The
 layout listing (``doc/layout_listing.rst``) gives every pin, supply strap,
 scan chain and tied macro pin of that layout. It is generated from the
 routed DEF by ``scripts/layout_listing.py``, which refuses a layout whose
@@ -82,18 +83,19 @@ about 20 um below the top of the core, and the scan group follows about
 deliver them at the frequencies below. The port budgets of section 3.2 are
 counted from the mean arrival of each clock at the block's registers, so
 the chip's clock tree should balance to the insertion delays listed, which
-are the mean arrivals in the sign-off of run 11, one row for each grade.
-The port registers of ``clk`` lie within 0.127 ns (117.5 MHz) and
-0.080 ns (135 MHz) of that mean at the slow corner.
+are the mean arrivals in the sign-off of run 12, one row for each grade.
+The port registers of ``clk`` lie within 0.035 ns (117.5 MHz) and
+0.059 ns (135 MHz) of that mean at the slow corner.
 
 .. table:: Clocks
 
    ============  ==========  ==========  ====================================
    Clock         Functional  Scan shift  Insertion delay, slow / typ / fast
    ============  ==========  ==========  ====================================
-   ``clk``       117.5 MHz   25 MHz      1.776 / 1.125 / 0.759 ns
-   ``clk``       135 MHz     25 MHz      1.619 / 1.034 / 0.703 ns
-   ``ring_clk``  20 MHz      25 MHz      1.080 / 0.686 / 0.462 ns
+   ``clk``       117.5 MHz   25 MHz      1.529 / 0.968 / 0.654 ns
+   ``clk``       135 MHz     25 MHz      1.591 / 1.002 / 0.664 ns
+   ``ring_clk``  20 MHz      25 MHz      1.130 / 0.719 / 0.483 ns (117.5 MHz layout)
+   ``ring_clk``  20 MHz      25 MHz      0.927 / 0.598 / 0.416 ns (135 MHz layout)
    ============  ==========  ==========  ====================================
 
 3.2 Port budgets
@@ -481,21 +483,21 @@ to the average limit with the current of one direction, C x V x f x
 activity, through the narrowest wire and the via with the fewest cuts of
 each layer that the net uses. ``make em-grid`` and ``make em-signal`` run
 both checks, and the worst elements are listed in
-``runs/11_release.rst``.
+``runs/12_power_recovery.rst`` (run 11's in ``runs/11_release.rst``).
 
-.. table:: Electromigration of run 11, worst element against its limit
+.. table:: Electromigration of run 12, worst element against its limit
 
    ==========  =======================================  ======  ===================================  ======
    Grade       Supply grid                              Margin  Clock and signal nets                Margin
    ==========  =======================================  ======  ===================================  ======
-   117.5 MHz   VDD Metal1, 0.26 um, 0.050 of 0.36 mA    7.2     clock net, one Via4 cut,             9.1
-                                                                0.044 of 0.4 mA
-   135 MHz     VSS Metal1, 0.26 um, 0.048 of 0.36 mA    7.5     clock net, one Via4 cut,             10.6
-                                                                0.038 of 0.4 mA
+   117.5 MHz   VDD Metal1, 0.26 um, 0.043 of 0.36 mA    8.4     clock net, one Via4 cut,             11.2
+                                                                0.036 of 0.4 mA
+   135 MHz     VDD Metal1, 0.44 um, 0.047 of 0.44 mA    9.4     clock net, one Via4 cut,             9.6
+                                                                0.042 of 0.4 mA
    ==========  =======================================  ======  ===================================  ======
 
-The longest SRAM clock net of the 135 MHz layout (663 um) carries
-0.017 mA, 4% of one cut's limit. The power was taken at the typical corner and
+In run 11 the longest SRAM clock net of the 135 MHz layout (663 um)
+carried 0.017 mA, 4% of one cut's limit. The power was taken at the typical corner and
 1.2 V, and at 1.32 V the currents are about 10 to 20% higher, which the
 margins cover. Contacts inside the cells were not checked.
 
@@ -513,21 +515,21 @@ given by the specification, makes a line at its 105 C limit fail four
 times sooner at 125 C (after about 2.7 years instead of 11). To keep
 11 years at 125 C, the limits are scaled by 0.50 with a current exponent
 of 2 and by 0.25 with an exponent of 1. The table below gives the worst
-ratios of run 11 against the 105 C limits and against both estimates.
+ratios of run 12 against the 105 C limits and against both estimates.
 
 .. table:: Worst element against the 105 C limits and the estimated 125 C limits, 11 years
 
    ==========  =====================  ======  ===================  ===================
    Grade       Check                  105 C   125 C, n = 2 (0.50)  125 C, n = 1 (0.25)
    ==========  =====================  ======  ===================  ===================
-   117.5 MHz   Supply grid            0.139   0.28                 0.56
-   117.5 MHz   Clock and signal nets  0.110   0.22                 0.44
-   135 MHz     Supply grid            0.133   0.27                 0.53
-   135 MHz     Clock and signal nets  0.095   0.19                 0.38
+   117.5 MHz   Supply grid            0.119   0.24                 0.47
+   117.5 MHz   Clock and signal nets  0.089   0.18                 0.36
+   135 MHz     Supply grid            0.106   0.21                 0.42
+   135 MHz     Clock and signal nets  0.105   0.21                 0.42
    ==========  =====================  ======  ===================  ===================
 
 On the harsher estimate and with 20% more current at 1.32 V, the worst
-element is still at 0.67 of its limit.
+element is still at 0.57 of its limit.
 
 8 Known limitations
 ===================

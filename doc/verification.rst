@@ -661,6 +661,10 @@ thread a run, on the RTL and on a synthesized netlist of the current RTL.
    RTL copy storing record bit 0 inverted       --          scenes and ring differ, exit code 2
    ===========================================  ==========  ===================================
 
+The gated RTL of release 1.3 and the routed netlists of both grades of
+run 12 give traces equal to those of release 1.2 in all 13 runs (262,144
+records in square_tile, 43,008 in scenes).
+
 14 Load duty of the register banks
 ==================================
 
@@ -703,3 +707,10 @@ read-data and product bits. The largest banks are listed below.
    ``u_solve.g_lane[n].u_lane``               ``context_base``        88     0.091       0.125
    ``u_front.u_column_sums``                  ``guard_entering``      64     0.083       0.125
    =========================================  ======================  =====  ==========  ===========
+
+On the gated RTL of release 1.3 the banks behind the new gates change in
+no more cycles than their gates open. The stage 4 product of a lane falls
+from 0.729 to 0.273 of the run, the lane result from 0.729 to 0.091, the
+threshold's record data from 0.729 to 0.364 and the intake's pin data
+from 0.270 to 0.086, while the FIFO entries and the window's guard history
+keep their duties, since they loaded only when needed before.
