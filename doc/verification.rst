@@ -425,6 +425,14 @@ testbench drives the steps below.
    Ring reset alone            4 ring cycles, in the middle of a frame
    ==========================  =====================================================================
 
+Every clock gate's latch starts unknown in this run, which stands for
+either state, so the outputs judged in the first cycles after each reset
+are known whatever state the gates hold. Each gate's enable is a
+register that its domain's reset clears, or a term ANDed with one, so the
+latch takes a known 0 in the first low phase of its clock after the reset
+is asserted, well inside the reset's 4 cycles. Sign-off's gate-level runs of the full testbench start
+from three random states and from all ones, with the latches among them.
+
 9.2 Record traces of the two builds
 -----------------------------------
 
