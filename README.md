@@ -99,6 +99,8 @@ Open or not checked:
 - The hand-off read-back holds the handed netlist, SPEF and constraints to
   sign-off for setup at the slow corner and hold at the fast one only
   (integration notes, section 6.4).
+- The load duty after the change was counted on the RTL only
+  (`make load-duty`), not on the netlists.
 - The ECO stage (`make eco`) has not run on a signed-off layout. Neither
   grade had violations left to mend after routing.
 - Both grades share the netlist synthesized against 8.51 ns.
