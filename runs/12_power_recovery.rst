@@ -7,8 +7,10 @@ workload, against targets of 78.0 and 89.5 mW for this release. The
 breakdown of both release layouts (specification, section 9.1) put 31.0
 and 35.6 mW in the register clock pins, a third of it in the output FIFO
 storage, and the RTL gained 118 clock gates on its low-duty banks
-(section 9.3). This record covers the first gated build, the two layout
-fixes that followed, and the release of both grades from one commit.
+(section 9.3). This record covers the rebuild of release 1.2 that the breakdown was
+made on (run 11R), the first gated build (12T), the layout trials and
+fixes that followed (12A, 12B), the record builds (12C) and the release of
+both grades from one commit (12).
 
 1 First gated build
 ===================
@@ -50,11 +52,11 @@ gates of the line store 230 to 260 um.
 =======
 
 The east and south die margins hold no pin, so global routing now closes
-Metal2 to Metal4 over them (``flow/global_route.tcl``). On the same
-placement every global route of the 117.5 MHz grade then ended with no
+Metal2 to Metal4 over them (``flow/global_route.tcl``, trial 12A). On the
+same placement every global route of the 117.5 MHz grade then ended with no
 overflow, and so did the 135 MHz grade. A trial that gave Metal4 10%
-instead of 15% of reserve everywhere left one edge in the spine at every
-route (capacity 7, usage 8) and was not kept.
+instead of 15% of reserve everywhere (12B) left one edge in the spine at
+every route (capacity 7, usage 8) and was not kept.
 
 Each gate is now moved to the centre of its registers before legalization
 (``flow/clock_gates.tcl``). After it the farthest gate stood 99.6 um from
@@ -63,7 +65,7 @@ gated registers arrived on average 5 ps after the free ones at the slow
 corner.
 
 With both fixes (commit ``f7ea015``) the layouts were built at the
-release's thread count and given a partial sign-off with ``--record``,
+release's thread count (12C) and given a partial sign-off with ``--record``,
 which renewed ``runs/signoff.csv``: 52.86 and 59.45 mW, setup +1.096 and
 +0.364 ns, hold +0.047 and +0.038 ns, and no overflow at any global route
 of either grade.
@@ -175,7 +177,7 @@ and 9.4, made with ``make power-breakdown`` from run 11's layouts rebuilt
 from ``2287ea9`` and from run 12's. The clock network fell from 46.3 to
 15.3 mW at 117.5 MHz, and from 53.1 to 16.5 mW at 135 MHz. The idle
 power of release 1.2 was measured on its layouts rebuilt from
-``2287ea9``, with ``signoff/lublin_cfar_idle.toml`` and its 135 MHz twin
+``2287ea9`` (run 11R, whose workload power equals run 11's), with ``signoff/lublin_cfar_idle.toml`` and its 135 MHz twin
 applied to them.
 
 .. table:: Power of run 12 against release 1.2 (mW, typical corner)

@@ -193,6 +193,16 @@ rows the markers of the kit's decks.
      - 1,060,464 / 1,062,700
      - 11_release.rst
 
+   * - 11R
+     - 2287ea9
+     - release 1.2 layouts rebuilt from an empty folder for the power breakdown and the idle power; partial sign-off (power): 86.76 / 99.42 mW, equal to run 11; idle 41.02 / 46.97 mW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - n/a
+     - 12_power_recovery.rst
    * - 12T
      - bc51179
      - first gated build, both grades, partial sign-off (power, slack, clocks): 51.77 / 60.52 mW; one Metal4 edge over at each 117.5 MHz route; gates up to 356 um from their registers
@@ -202,6 +212,36 @@ rows the markers of the kit's decks.
      - 1 / 0
      - 0
      - n/a
+     - 12_power_recovery.rst
+   * - 12A
+     - bc51179
+     - trial on the placement of 12T: Metal2 to Metal4 closed over the east and south die margins; kept (5f279f2)
+     - --
+     - --
+     - --
+     - 0 / 0
+     - --
+     - n/a
+     - 12_power_recovery.rst
+   * - 12B
+     - bc51179
+     - trial on the placement of 12T, not kept: Metal4 reserve 0.10 instead of 0.15; one Metal4 edge over in the spine at every route
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - n/a
+     - 12_power_recovery.rst
+   * - 12C
+     - f7ea015
+     - record builds of both grades, with the margins closed and the gates placed; partial sign-off with --record: 52.86 / 59.45 mW; DEFs equal to run 12
+     - +1.096 / +0.364
+     - 0
+     - +0.047 / +0.038
+     - 0 / 0
+     - 0
+     - 981,765 / 983,802
      - 12_power_recovery.rst
    * - 12
      - f7ea015

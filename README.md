@@ -40,10 +40,10 @@ table (`dacd547`), which the specification's tables use.
 | Ring clock | 50 ns, asynchronous | met (slack check passes) | met |
 | Pixel and record port budgets | 3.4 ns in, 3.8 ns out | met, port register skew 0.035 ns | met, port register skew 0.059 ns |
 | Throughput in a tile | at most 2,000 cycles per 1,000 records | 2,000 (58.75 Mpixel/s) | 2,000 (67.5 Mpixel/s) |
-| Whole-tile rate, 100-row tile (workload run) | stated, not bounded | 2,241 cycles per 1,000 records, measured on the RTL in simulation (verification plan, section 4.2) | the same RTL and cycles |
-| Whole-tile rate, 512-row tile (square_tile run) | stated, not bounded | 2,047 cycles per 1,000 records (same section) | the same |
+| Whole-tile rate, 100-row tile (workload run) | stated, not bounded | 2,241 cycles per 1,000 records, in simulation of the RTL of `f7ea015` and of the routed netlist of run 12 (`make release-traces`) | 2,241, the same RTL and the routed netlist of run 12 |
+| Whole-tile rate, 512-row tile (square_tile run) | stated, not bounded | 2,047 cycles per 1,000 records (same runs) | 2,047 (same runs) |
 | Power, workload run, typical corner | at most 78.0 mW / 89.5 mW (10% below release 1.2) | 52.86 mW (release 1.2: 86.76 mW, run 11, `2287ea9`) | 59.45 mW (release 1.2: 99.42 mW, run 11, `2287ea9`) |
-| Power, idle: configured, stream stopped (end of the stalls run, same method) | reported | 8.09 mW (release 1.2: 41.02 mW, its layout rebuilt from `2287ea9`) | 8.06 mW (release 1.2: 46.97 mW, the same) |
+| Power, idle: configured, stream stopped (end of the stalls run, same method) | reported | 8.09 mW (release 1.2: 41.02 mW, run 11R, its layouts rebuilt from `2287ea9`) | 8.06 mW (release 1.2: 46.97 mW, run 11R) |
 | Static IR drop, each rail | 2.5% | 0.057% (0.68 mV) | 0.047% (0.56 mV) |
 | Electromigration, worst element against its average limit | within limit (process specification, 105 C) | grid 0.119, nets 0.089 | grid 0.106, nets 0.105 |
 | Outline, fixed at RTL freeze | die at most 4,326,000 um2 | die 2,275.20 x 1,901.34 um (4,325,929 um2) | the same |
@@ -52,7 +52,7 @@ table (`dacd547`), which the specification's tables use.
 | DRC, extra rules and density | clean | extra rules 0, density 2 rules pending | extra rules 0, density 2 rules pending |
 | Global route overflow | none | 0 edges at every global route | 0 edges at every global route |
 | Record traces, sky130 netlist against SG13G2 routed | identical | 43,008 records match | 43,008 records match |
-| Record traces against release 1.2, every bench run | identical | 13 runs equal on the RTL (`make release-traces`) | the same RTL |
+| Record traces against release 1.2 (`2287ea9`), every bench run | identical | 13 runs equal on the RTL of `f7ea015` and on the routed netlist of run 12 (`make release-traces`) | 13 runs equal on the routed netlist of run 12 |
 | SRAM clock no later than its read registers | specification, sections 4.1 and 8.4 | least lead +0.324 ns slow, +0.206 ns typical, +0.137 ns fast (clock report) | least lead +0.361 ns slow, +0.226 ns typical, +0.148 ns fast (clock report) |
 | Clock skew, clk at slow | reported | 0.119 ns (sign-off), insertion 1.41 to 1.68 ns (clock report) | 0.134 ns (sign-off), insertion 1.44 to 1.74 ns (clock report) |
 | Clock gates: enable setup at slow, hold at fast | met | least +3.667 ns setup, +0.260 ns hold over 124 gates (clock report) | least +2.528 ns setup, +0.270 ns hold over 124 gates (clock report) |
@@ -81,8 +81,9 @@ Both grades route with no global-route overflow at any route.
 
 Open or not checked:
 - Two density rules of the deck configurations fail and are listed in
-  `signoff/pending` with their cause: global Activ (filled at chip level)
-  and TopMetal2 (left empty for the chip grid).
+  `signoff/pending` with their cause: global Activ (32.60% of 35% in run
+  12, filled at chip level) and TopMetal2 (0%, left empty for the chip
+  grid).
 - Survivor 103 of the sign-off mutant check (one of 20 control mutants,
   within the bar): the load enable of `beat_guard_active` in the intake
   stuck at 1. The register then follows the next beat's row and group, and
