@@ -23,7 +23,8 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 LAYOUT_HOOKS := $(addprefix $(CURDIR)/flow/,pins.tcl pin_order.txt macros.tcl \
                   scan_swap.tcl pdn.tcl scan_stitch.tcl tracks.tcl ties.tcl resize.tcl clock_gates.tcl \
-                  port_buffers.tcl sram_clocks.tcl clock_tree.tcl global_route.tcl extraction.tcl) \
+                  port_buffers.tcl sram_clocks.tcl clock_tree.tcl global_route.tcl global_route_compact.tcl \
+                  extraction.tcl) \
                 $(CURDIR)/tools/final_report.tcl
 
 # Global routing keeps every layer on its tracks (-keep_to_tracks). Without
@@ -50,12 +51,13 @@ LAYOUT_FILES_2_4_floorplan_pdn    := flow/pdn.tcl
 LAYOUT_FILES_3_3_place_gp         := flow/scan_stitch.tcl flow/resize.tcl flow/clock_gates.tcl \
                                      flow/port_buffers.tcl
 LAYOUT_FILES_4_1_cts              := flow/sram_clocks.tcl flow/clock_tree.tcl
-LAYOUT_FILES_5_1_grt              := flow/global_route.tcl
+LAYOUT_FILES_5_1_grt              := flow/global_route.tcl \
+                                     $(if $(filter compact,$(OUTLINE)),flow/global_route_compact.tcl)
 LAYOUT_FILES_5_3_fillcell         := flow/fill_rules.py
 LAYOUT_FILES_6_final              := flow/extraction.tcl tools/final_report.tcl
 
 LAYOUT_SECTIONS_1_synth              := Design|Macros and corners
-LAYOUT_SECTIONS_2_1_floorplan        := Floorplan
+LAYOUT_SECTIONS_2_1_floorplan        := Floorplan$(if $(filter compact,$(OUTLINE)),|Compact outline)
 LAYOUT_SECTIONS_3_1_place_gp_skip_io := Placement
 LAYOUT_SECTIONS_4_1_cts              := Clock tree
 LAYOUT_SECTIONS_5_1_grt              := Global route

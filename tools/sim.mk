@@ -145,7 +145,7 @@ scan-shift: $(SCAN_NETLIST)
 	    $(SG13G2_MODELS) tb/scan_shift_tb.sv $(SCAN_ARGS))
 
 # =============================================================================
-# Record traces against release 1.2
+# Record traces against an earlier release
 # =============================================================================
 
 # Every run of the testbench with +trace, on the release RTL, on the current
@@ -156,7 +156,7 @@ RELEASE_TRACE_RUNS    ?= $(SIM_RUNS)
 RELEASE_TRACE_NETLIST ?=
 RELEASE_TRACE_DIR     := $(SIM_DIR)/release
 RELEASE_TRACES        := $(RELEASE_TREE)/traces
-RELEASE_CANDIDATES    := rtl $(if $(RELEASE_TRACE_NETLIST),netlist$(GRADE_SUFFIX))
+RELEASE_CANDIDATES    := rtl $(if $(RELEASE_TRACE_NETLIST),netlist$(CONFIG_SUFFIX))
 
 .PHONY: release-testbench release-traces FORCE
 FORCE:
@@ -185,7 +185,7 @@ $(RELEASE_TRACE_DIR)/rtl/%.log: FORCE | release-testbench
 	@$(call simulate,$@,--top lublin_cfar_tb $(SIM_BENCH_ARGS) $(SG13G2_RTL) $(SG13G2_MODELS) \
 	    tb/lublin_cfar_tb.sv +test=$* +trace)
 
-$(RELEASE_TRACE_DIR)/netlist$(GRADE_SUFFIX)/%.log: FORCE | release-testbench
+$(RELEASE_TRACE_DIR)/netlist$(CONFIG_SUFFIX)/%.log: FORCE | release-testbench
 	@test -f "$(RELEASE_TRACE_NETLIST)" || { echo "FAIL no netlist $(RELEASE_TRACE_NETLIST)"; exit 1; }
 	@$(call simulate,$@,--top lublin_cfar_tb $(RELEASE_TRACE_NETLIST) $(SG13G2_MODELS) \
 	    tb/lublin_cfar_tb.sv +test=$* +trace)
