@@ -22,21 +22,42 @@ $(error GRADE is 117 or 135)
 endif
 export GRADE
 
+# =============================================================================
+# Outlines
+# =============================================================================
+
+# The 117.5 MHz grade is also laid out in the compact outline of release
+# 1.4, with folders and sign-off files of its own. The 135 MHz grade keeps
+# the release outline.
+OUTLINE ?= release
+ifeq ($(OUTLINE),release)
+CONFIG_SUFFIX := $(GRADE_SUFFIX)
+else ifeq ($(OUTLINE),compact)
+ifneq ($(GRADE),117)
+$(error The compact outline is built at GRADE=117 only)
+endif
+CONFIG_SUFFIX := _compact
+else
+$(error OUTLINE is release or compact)
+endif
+export OUTLINE
+
 GRADE_PERIOD    := $(if $(GRADE_SUFFIX),7.407,8.51)
-LAYOUT_VARIANT  := $(if $(GRADE_SUFFIX),$(GRADE),base)
-LAYOUT_WORK     := $(CURDIR)/build/flow$(GRADE_SUFFIX)
+LAYOUT_VARIANT  := $(if $(GRADE_SUFFIX),$(GRADE),$(if $(filter compact,$(OUTLINE)),compact,base))
+LAYOUT_WORK     := $(CURDIR)/build/flow$(CONFIG_SUFFIX)
 LAYOUT_SDC      := flow/constraints/lublin_cfar_func$(GRADE_SUFFIX).sdc
-SIGNOFF_CONFIG  := signoff/lublin_cfar$(GRADE_SUFFIX).toml
-HANDOFF         := build/handoff$(GRADE_SUFFIX)
-HANDOFF_SIGNOFF := build/signoff/lublin_cfar$(GRADE_SUFFIX)
+SIGNOFF_CONFIG  := signoff/lublin_cfar$(CONFIG_SUFFIX).toml
+HANDOFF         := build/handoff$(CONFIG_SUFFIX)
+HANDOFF_SIGNOFF := build/signoff/lublin_cfar$(CONFIG_SUFFIX)
+POWER_SOURCES   := signoff/lublin_cfar$(if $(filter compact,$(OUTLINE)),_compact).sources.toml
 
 # =============================================================================
-# Release 1.2
+# Earlier release
 # =============================================================================
 
-# The RTL, design description and case files of the release, unpacked once
+# The RTL, design description and case files of release 1.3, unpacked once
 # a commit. The working tree is never touched.
-RELEASE_COMMIT ?= 2287ea9
+RELEASE_COMMIT ?= f7ea015
 RELEASE_HASH   := $(shell git rev-parse --verify --quiet $(RELEASE_COMMIT)^{commit})
 RELEASE_TREE   := build/release/$(RELEASE_HASH)
 
@@ -61,7 +82,7 @@ include tools/sim.mk
 .PHONY: floorplan-check
 floorplan-check: place
 	python3 scripts/check_floorplan.py \
-	  --config flow/config.mk \
+	  --config flow/config.mk --targets flow/floorplan_targets.toml --outline $(OUTLINE) \
 	  --pin-order flow/pin_order.txt \
 	  --netlist $(LAYOUT_RESULTS)/1_2_yosys.v \
 	  --floorplan $(LAYOUT_RESULTS)/2_1_floorplan.def \
@@ -85,25 +106,26 @@ POWER_OTHER   ?=
 
 # Power of the configured block with the stream idle, from the end of the
 # stalls run, on the grade's final layout
-IDLE_CONFIG := signoff/lublin_cfar$(GRADE_SUFFIX)_idle.toml
+IDLE_CONFIG := signoff/lublin_cfar$(CONFIG_SUFFIX)_idle.toml
 
 .PHONY: idle-power
 idle-power: $(LAYOUT_RESULTS)/6_final.def
-	signoff run $(IDLE_CONFIG) --only power -j 4 --out build/signoff/idle$(GRADE_SUFFIX)
+	signoff run $(IDLE_CONFIG) --only power -j 4 --out build/signoff/idle$(CONFIG_SUFFIX)
 
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p build/power
 	$(PYTHON) scripts/power_breakdown.py --run $(POWER_SIGNOFF) $(POWER_NETLIST) \
-	  $(if $(POWER_OTHER),--run $(POWER_OTHER)) --output build/power/breakdown$(GRADE_SUFFIX).txt
+	  $(if $(POWER_OTHER),--run $(POWER_OTHER)) --output build/power/breakdown$(CONFIG_SUFFIX).txt
 
 # =============================================================================
 # Pictures
 # =============================================================================
 
 # The routed block, scaled down for the run records (the *_135.png
-# pictures with GRADE=135)
-runs/06_route.png runs/08_route.png runs/10_route_135.png runs/12_route.png runs/12_route_135.png: $(LAYOUT_REPORTS)/6_final.png
+# pictures with GRADE=135, the *_compact.png ones with OUTLINE=compact)
+runs/06_route.png runs/08_route.png runs/10_route_135.png runs/12_route.png runs/12_route_135.png \
+runs/13_route_compact.png: $(LAYOUT_REPORTS)/6_final.png
 	convert $< -resize 800x -colors 256 PNG8:$@
 
 # The gcell edges that the final route guides fill most, over the routed cells
@@ -120,6 +142,7 @@ runs/08_congestion.png: $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/route.gu
 .PHONY: ci ci-function ci-early grade-files grade-files-check
 ci: grade-files-check ci-function floorplan-check equivalence-layout ci-early check-shared-rtl
 	$(MAKE) --no-print-directory GRADE=135 floorplan-check ci-early
+	$(MAKE) --no-print-directory OUTLINE=compact floorplan-check ci-early
 
 # The 135 MHz constraints and design description, written from those of
 # the 117.5 MHz grade and committed
@@ -141,7 +164,7 @@ ci-early: place
 
 FINAL := $(LAYOUT_RESULTS)/6_final
 
-DECKS_CONFIG := signoff/lublin_cfar$(GRADE_SUFFIX)_decks.toml
+DECKS_CONFIG := signoff/lublin_cfar$(CONFIG_SUFFIX)_decks.toml
 SIGNOFF_ARGS ?=
 
 # The layout flow merges the GDS again on every call of finish, and the new
@@ -191,14 +214,14 @@ utilization: $(FINAL).def
 # Currents come from the workload activity that the last sign-off run of
 # the grade annotated, at the grade's period.
 EM_ACTIVITY ?= $(HANDOFF_SIGNOFF)/activity/activity.tcl
-EM_DIR      := build/em/$(GRADE)
+EM_DIR      := build/em/$(if $(filter compact,$(OUTLINE)),compact,$(GRADE))
 EM_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: em-grid em-signal
 em-grid: $(FINAL).def $(FINAL).spef
 	@mkdir -p $(EM_DIR)
 	EM_DEF=$(FINAL).def EM_SPEF=$(FINAL).spef EM_SDC=$(FINAL).sdc EM_PERIOD=$(GRADE_PERIOD) \
-	  EM_ACTIVITY=$(EM_ACTIVITY) EM_SOURCES=signoff/lublin_cfar.sources.toml EM_OUT=$(EM_DIR) \
+	  EM_ACTIVITY=$(EM_ACTIVITY) EM_SOURCES=$(POWER_SOURCES) EM_OUT=$(EM_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
 	  openroad -no_init -threads 4 -exit scripts/em_grid.tcl > $(EM_DIR)/grid.log 2>&1 \
 	  || { tail -n 5 $(EM_DIR)/grid.log; exit 1; }

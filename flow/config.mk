@@ -165,3 +165,16 @@ export ECO_HOLD_MARGIN = 0.02
 # Timing models are written at the typical corner too.
 export TYP_LIB_FILES = $(CELL_LIB)_typ_1p20V_25C.lib \
                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# =============================================================================
+# Compact outline
+# =============================================================================
+
+# Release 1.4 places the 117.5 MHz block in a die of at most 3.70 mm2, with
+# the margins of the release outline (specification, section 10).
+ifeq ($(OUTLINE),compact)
+export DIE_AREA  = 0 0 2103.36 1757.70
+export CORE_AREA = 10.08 11.34 2093.28 1746.36
+
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_compact.tcl
+endif

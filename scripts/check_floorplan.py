@@ -7,11 +7,12 @@ import argparse
 import fnmatch
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 # Targets
-UTILIZATION_TARGET = 53.0        # percent of the fixed core, at RTL freeze
-UTILIZATION_TOLERANCE = 1.0      # percentage points
+# The outline and its utilization come from the targets file of the outline
+# being checked, the rest hold for every outline.
 ASPECT_TARGET = 1.0 / 1.2        # height over width
 ASPECT_TOLERANCE = 0.01          # relative
 OUTLINE_TOLERANCE = 0.001        # um
@@ -93,9 +94,11 @@ class Def:
         self.die = [v / self.units for v in die]
 
         self.rows = []
+        self.site_steps = set()
         for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
             x, y, count, _, step, _ = (int(v) for v in match.groups())
             self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+            self.site_steps.add(step / self.units)
 
         self.components = {}
         for item in statements(text, "COMPONENTS"):
@@ -204,27 +207,39 @@ def netlist_area(path, sizes):
     return area
 
 
-def check_outline(floorplan, netlist, sizes, config, report):
-    # The die and the row extent must be the fixed outline of the settings
-    die = [float(v) for v in config["DIE_AREA"].split()]
-    core = [float(v) for v in config["CORE_AREA"].split()]
+def check_outline(floorplan, netlist, sizes, targets, report):
+    # Die and row extent of the outline
+    die = targets["die"]
+    core = targets["core"]
     for name, fixed, actual in (("die", die, floorplan.die), ("core", core, core_of(floorplan))):
         report.check(name, all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(fixed, actual)),
                      "%s um, fixed %s um" % (" ".join("%.2f" % v for v in actual),
                                              " ".join("%.2f" % v for v in fixed)))
 
-    # Synthesized cells and macros over the fixed core. The floorplan step
-    # adds a tie cell for each tied pin, which the target does not count.
-    # The outline was sized at RTL freeze, and the clock gates of the power
-    # recovery took the hold multiplexers out, so the netlist may now fill
-    # less of it but never more.
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    die_area = (floorplan.die[2] - floorplan.die[0]) * (floorplan.die[3] - floorplan.die[1])
+    report.check("die area", die_area <= targets["die_area_max"],
+                 "%.0f um2, at most %.0f um2" % (die_area, targets["die_area_max"]))
+
+    # Whole sites and rows
+    site_width = min(step for step in floorplan.site_steps) if floorplan.site_steps else 0.0
+    heights = sorted({r[1] for r in floorplan.rows})
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
+    actual = core_of(floorplan)
+    sites = (actual[2] - actual[0]) / site_width if site_width else 0.0
+    rows = (actual[3] - actual[1]) / row_height
+    report.check("sites and rows",
+                 site_width > 0 and abs(sites - round(sites)) < 1e-6 and abs(rows - round(rows)) < 1e-6,
+                 "%.3f sites of %.2f um, %.3f rows of %.2f um" % (sites, site_width, rows, row_height))
+
+    # Synthesized cells and macros over the core. The floorplan step adds a
+    # tie cell for each tied pin, which the target does not count.
+    core_area = (actual[2] - actual[0]) * (actual[3] - actual[1])
     utilization = 100.0 * netlist_area(netlist, sizes) / core_area
     floorplan_area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan.components.values())
-    report.check("utilization", utilization <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
-                 "%.2f%% synthesized (%.2f%% after the floorplan step), at most %.1f%%, outline sized for %.1f%%"
-                 % (utilization, 100.0 * floorplan_area / core_area, UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
-                    UTILIZATION_TARGET))
+    least, most = targets["utilization_least"], targets["utilization_most"]
+    report.check("utilization", least <= utilization <= most,
+                 "%.2f%% synthesized (%.2f%% after the floorplan step), %.1f%% to %.1f%%, outline sized for %.1f%%"
+                 % (utilization, 100.0 * floorplan_area / core_area, least, most, targets["utilization_start"]))
 
     aspect = (core[3] - core[1]) / (core[2] - core[0])
     report.check("aspect", abs(aspect / ASPECT_TARGET - 1.0) <= ASPECT_TOLERANCE,
@@ -500,6 +515,8 @@ def check_chains(placed, directions, report):
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
     parser.add_argument("--config", required=True)
+    parser.add_argument("--targets", required=True, help="floorplan targets of every outline")
+    parser.add_argument("--outline", required=True, help="outline whose targets apply")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist that the flow read")
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan step")
@@ -508,12 +525,18 @@ def main():
     arguments = parser.parse_args()
 
     config = read_config(arguments.config)
+    with open(arguments.targets, "rb") as stream:
+        outlines = tomllib.load(stream)
+    if arguments.outline not in outlines:
+        print("FAIL  targets               no outline %s in %s" % (arguments.outline, arguments.targets))
+        return 1
+    targets = outlines[arguments.outline]
     sizes, directions = read_lefs(arguments.lef)
     floorplan = Def(arguments.floorplan)
     placed = Def(arguments.placed)
 
     report = Report()
-    check_outline(floorplan, arguments.netlist, sizes, config, report)
+    check_outline(floorplan, arguments.netlist, sizes, targets, report)
     slots = check_macros(placed, sizes, report)
     if len(slots) == len(WEST_COLUMN) + len(EAST_COLUMN):
         check_keep_outs(placed, sizes, slots, report)
