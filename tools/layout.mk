@@ -24,7 +24,7 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 LAYOUT_HOOKS := $(addprefix $(CURDIR)/flow/,pins.tcl pin_order.txt macros.tcl \
                   scan_swap.tcl pdn.tcl scan_stitch.tcl tracks.tcl ties.tcl resize.tcl clock_gates.tcl \
                   port_buffers.tcl sram_clocks.tcl clock_tree.tcl global_route.tcl global_route_compact.tcl \
-                  extraction.tcl) \
+                  resize_compact.tcl read_registers.tcl extraction.tcl) \
                 $(CURDIR)/tools/final_report.tcl
 
 # Global routing keeps every layer on its tracks (-keep_to_tracks). Without
@@ -49,7 +49,8 @@ LAYOUT_FILES_2_1_floorplan        := flow/pins.tcl flow/pin_order.txt \
 LAYOUT_FILES_2_2_floorplan_macro  := flow/scan_swap.tcl flow/macros.tcl
 LAYOUT_FILES_2_4_floorplan_pdn    := flow/pdn.tcl
 LAYOUT_FILES_3_3_place_gp         := flow/scan_stitch.tcl flow/resize.tcl flow/clock_gates.tcl \
-                                     flow/port_buffers.tcl
+                                     flow/port_buffers.tcl \
+                                     $(if $(filter compact,$(OUTLINE)),flow/resize_compact.tcl flow/read_registers.tcl)
 LAYOUT_FILES_4_1_cts              := flow/sram_clocks.tcl flow/clock_tree.tcl
 LAYOUT_FILES_5_1_grt              := flow/global_route.tcl \
                                      $(if $(filter compact,$(OUTLINE)),flow/global_route_compact.tcl)
