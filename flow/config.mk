@@ -176,5 +176,13 @@ ifeq ($(OUTLINE),compact)
 export DIE_AREA  = 0 0 2103.36 1757.70
 export CORE_AREA = 10.08 11.34 2093.28 1746.36
 
+# Each read-data register is held within 40 um of its pin across the
+# macro edge, 50 um deep and 15 um from the channel mouth (specification,
+# section 10.4).
+export PRE_RESIZE_TCL       = $(HOOK_DIR)/resize_compact.tcl
+export READ_REGISTER_SPAN   = 40
+export READ_REGISTER_DEPTH  = 50
+export READ_REGISTER_MARGIN = 15
+
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_compact.tcl
 endif

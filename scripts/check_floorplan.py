@@ -20,6 +20,10 @@ LEAST_CHANNEL = 80.0             # um between macros whose pins face
 KEEP_OUT = 5.0                   # um from a free macro edge to any cell
 CORE_CHAINS = 8
 CHAIN_SPREAD = 2                 # most registers between core chains
+READ_PIN = "A_DOUT*"
+BUFFER_MASTERS = "sg13g2_buf_*"
+PIN_CENTRES = {}
+
 ALLOWED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 NORTH_PORTS = ["pix_*", "rec_*", "clk", "rst_n"]
@@ -70,6 +74,9 @@ def read_lefs(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin:
                 directions[macro][pin] = words[1]
+            elif words[0] == "RECT" and pin and (macro, pin) not in PIN_CENTRES:
+                x1, y1, x2, y2 = (float(v) for v in words[1:5])
+                PIN_CENTRES[(macro, pin)] = ((x1 + x2) / 2, (y1 + y2) / 2)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return sizes, directions
@@ -326,6 +333,57 @@ def check_keep_outs(placed, sizes, slots, report):
                  "Metal2 and Metal4 closed over every macro" if not uncovered else ", ".join(uncovered[:3]))
 
 
+def check_read_registers(placed, sizes, slots, directions, targets, report):
+    # Each macro output is followed through repair buffers to its registers,
+    # and the register furthest from its pin counts, along x and y.
+    net_of = {}
+    for net, terms in placed.nets.items():
+        for term in terms:
+            net_of[term] = net
+    worst = {}
+    for slot, name in slots.items():
+        master, (x, y, orient) = placed.components[name]
+        width, height = sizes[master]
+        for pin in sorted(p for p in directions[master] if fnmatch.fnmatch(p, READ_PIN)):
+            net = net_of.get((name, pin))
+            if net is None:
+                continue
+            pin_x, pin_y = PIN_CENTRES[(master, pin)]
+            if orient == "FS":
+                pin_y = height - pin_y
+            pin_x, pin_y = x + pin_x, y + pin_y
+            nets = [net]
+            while nets:
+                for component, term in placed.nets[nets.pop()]:
+                    if component in ("PIN", name):
+                        continue
+                    load_master, location = placed.components[component]
+                    if directions[load_master].get(term) != "INPUT":
+                        continue
+                    if fnmatch.fnmatch(load_master, BUFFER_MASTERS):
+                        nets += [net_of[(component, out)] for out, way in directions[load_master].items()
+                                 if way == "OUTPUT" and (component, out) in net_of]
+                        continue
+                    if load_master not in SCAN_MASTERS:
+                        continue
+                    load_width, load_height = sizes[load_master]
+                    distance = abs(location[0] + load_width / 2 - pin_x) + abs(location[1] + load_height / 2 - pin_y)
+                    if distance > worst.get(slot, (-1.0, ""))[0]:
+                        worst[slot] = (distance, component)
+
+    missing = sorted(set(slots) - set(worst))
+    furthest = max(worst.items(), key=lambda item: item[1][0]) if worst else None
+    detail = ", ".join("%s %.0f" % (slot.replace("line store ", "ls"), worst[slot][0]) for slot in sorted(worst))
+    reach = targets.get("read_register_reach")
+    if missing:
+        report.check("read registers", False, "no read-data register found for " + ", ".join(missing))
+    elif reach is None:
+        print("NOTE  %-22s %s um (no target for this outline), furthest %s" % ("read registers", detail, furthest[1][1]))
+    else:
+        report.check("read registers", furthest[1][0] <= reach,
+                     "%s um, at most %.0f um, furthest %s" % (detail, reach, furthest[1][1]))
+
+
 def check_pins(placed, pin_order, report):
     die = placed.die
     sides = {}
@@ -541,6 +599,7 @@ def main():
     if len(slots) == len(WEST_COLUMN) + len(EAST_COLUMN):
         check_keep_outs(placed, sizes, slots, report)
         check_column_sums(placed, sizes, slots, report)
+        check_read_registers(placed, sizes, slots, directions, targets, report)
     check_pins(placed, arguments.pin_order, report)
     check_layers(placed, config, report)
     check_chains(placed, directions, report)
