@@ -192,7 +192,7 @@ HANDOFF_MODES     := func shift
 HANDOFF_FILES := $(addprefix $(HANDOFF)/lublin_cfar,.gds .lef .v _pg.v .spef _sky130.v \
                    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
                    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
-                 $(HANDOFF)/pin_order.txt
+                 $(HANDOFF)/pin_order.txt $(HANDOFF)/lublin_cfar_scan_chains.txt
 
 # The trace report comes from the logs of the last make compare-traces,
 # which is not run again here.
@@ -230,6 +230,11 @@ $(HANDOFF)/lublin_cfar_sky130.v: $(HANDOFF_REFERENCE)
 	cp $< $@
 
 $(HANDOFF)/pin_order.txt: flow/pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The chain order of the layout's own stitch, a register a line
+$(HANDOFF)/lublin_cfar_scan_chains.txt: $(LAYOUT_REPORTS)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
