@@ -91,7 +91,7 @@ floorplan-check: place
 
 .PHONY: handoff-check
 handoff-check:
-	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/check_handoff.py \
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/check_handoff.py --outline $(OUTLINE) \
 	  --handoff $(HANDOFF) --layout $(HANDOFF_FROM) --signoff $(HANDOFF_SIGNOFF)
 
 # =============================================================================

@@ -12,6 +12,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 TOP = "lublin_cfar"
@@ -49,7 +50,7 @@ SHOWN = 10                       # differing arcs listed per corner
 VIEWS = ["lublin_cfar.gds", "lublin_cfar.lef", "lublin_cfar.v", "lublin_cfar_pg.v",
          "lublin_cfar.spef", "lublin_cfar_func.sdc", "lublin_cfar_shift.sdc",
          "lublin_cfar_slow.lib", "lublin_cfar_typ.lib", "lublin_cfar_fast.lib",
-         "lublin_cfar_sky130.v", "pin_order.txt", "lublin_cfar_traces.txt"]
+         "lublin_cfar_sky130.v", "pin_order.txt", "lublin_cfar_traces.txt", "lublin_cfar_scan_chains.txt"]
 
 
 class Report:
@@ -81,13 +82,10 @@ class Report:
 # =============================================================================
 
 
-def die_area(config):
-    for line in open(config):
-        match = re.match(r"\s*export\s+DIE_AREA\s*=\s*(.*?)\s*$", line)
-        if match:
-            x0, y0, x1, y1 = (float(value) for value in match.group(1).split())
-            return x1 - x0, y1 - y0
-    raise ValueError(f"no DIE_AREA in {config}")
+def die_area(targets, outline):
+    with open(targets, "rb") as stream:
+        x0, y0, x1, y1 = tomllib.load(stream)[outline]["die"]
+    return x1 - x0, y1 - y0
 
 
 def module_ports(path):
@@ -476,6 +474,30 @@ def check_netlists(report, handoff, stdcell_lef):
                    if name not in cells and classes.get(master) == "CORE ANTENNACELL"]
 
 
+def check_chains(report, handoff, cells):
+    report.title("6 Scan chain order")
+    chains = {}
+    unknown = []
+    for line in open(handoff / "lublin_cfar_scan_chains.txt"):
+        words = line.split()
+        if len(words) != 2 or not words[0].isdigit():
+            report.fail(f"unread line in the chain order: {line.strip()[:60]}")
+            continue
+        name = words[1].replace("\\", "")
+        chains.setdefault(int(words[0]), []).append(name)
+        if name not in cells:
+            unknown.append(name)
+    registers = [name for members in chains.values() for name in members]
+    report.add(f"Chain order: {len(chains)} chains, {len(registers):,} registers, "
+               + ", ".join(f"{chain}:{len(members)}" for chain, members in sorted(chains.items())))
+    if unknown:
+        report.fail(f"{len(unknown)} registers of the chain order are not in the netlist ({', '.join(unknown[:3])})")
+    if len(set(registers)) != len(registers):
+        report.fail("a register stands twice in the chain order")
+    if not registers:
+        report.fail("the chain order is empty")
+
+
 def check_traces(report, handoff):
     report.title("5 Trace report")
     path = handoff / "lublin_cfar_traces.txt"
@@ -490,7 +512,7 @@ def check_traces(report, handoff):
 
 
 def check_models(report, results, liberty, ports, latency_free):
-    report.title("6 Timing models against the block")
+    report.title("7 Timing models against the block")
     for corner, pins in liberty.items():
         report.add(f"{corner}: {len(pins)} pins, {len(pins & ports)} of {len(ports)} ports")
         if pins != ports:
@@ -535,7 +557,7 @@ def check_models(report, results, liberty, ports, latency_free):
 
 
 def check_signoff(report, results, figures, capacitances):
-    report.title("7 Netlist, SPEF and constraints against sign-off")
+    report.title("8 Netlist, SPEF and constraints against sign-off")
     handed, signoff_total = capacitances
     report.add(f"Total capacitance: handed SPEF {handed[0]:.2f} pF on {handed[1]:,} nets, sign-off "
                + ", ".join(f"{corner} {value:.2f} pF" for corner, value in signoff_total.items()))
@@ -576,7 +598,7 @@ def check_signoff(report, results, figures, capacitances):
 
 
 def check_annotation(report, results, work, diodes):
-    report.title("8 Annotation")
+    report.title("9 Annotation")
     for (mode, corner), sessions in sorted(results.items()):
         table = sessions.get("handed")
         if not table:
@@ -604,7 +626,8 @@ def main():
     parser.add_argument("--handoff", required=True, help="folder of the views")
     parser.add_argument("--layout", required=True, help="results folder the views were made from")
     parser.add_argument("--signoff", required=True, help="sign-off folder of the same layout")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--targets", default="flow/floorplan_targets.toml", help="floorplan targets of every outline")
+    parser.add_argument("--outline", default="release", help="outline whose die the views must have")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--threads", type=int, default=2, help="threads of each timing session")
     parser.add_argument("--jobs", type=int, default=2, help="timing sessions side by side")
@@ -627,7 +650,7 @@ def main():
 
     report = Report()
     report.add(f"Hand-off read-back of {handoff}")
-    die = die_area(arguments.config)
+    die = die_area(arguments.targets, arguments.outline)
 
     # Layout identity
     definition = Path(arguments.layout) / "6_final.def"
@@ -713,6 +736,10 @@ def main():
             report.fail("the handed pin order differs from flow/pin_order.txt")
 
     check_traces(report, handoff)
+    try:
+        check_chains(report, handoff, instances(handoff / "lublin_cfar.v")[0])
+    except OSError as error:
+        report.fail(f"chain order unreadable: {error}")
 
     liberty = {}
     for corner in CORNERS:

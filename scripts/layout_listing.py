@@ -363,7 +363,7 @@ def paragraph(text):
     return [textwrap.fill(text, width=75, break_long_words=False, break_on_hyphens=False), ""]
 
 
-def write_listing(design, run, groups, rows, straps, report, traced, ties, def_name):
+def write_listing(design, run, groups, rows, straps, report, traced, ties, def_name, outline):
     units = design["units"]
     die = design["die"]
     places = 3 if any(row["x"] % 10 or row["y"] % 10 for row in rows) else 2
@@ -371,6 +371,8 @@ def write_listing(design, run, groups, rows, straps, report, traced, ties, def_n
            f".. (sha256 {design['sha256'][:16]}) and its scan chain report. Do not edit.", "",
            "=" * 41, "Lublin-CFAR layout listing", "=" * 41, "",
            ":Level: ``lublin_cfar``", f":Layout: run {run}", ""]
+    if outline:
+        out[-1:] = [f":Outline: {outline}", ""]
 
     out += heading("1 Signal pins", "=")
     out += paragraph(f"Coordinates are the centres of the pin shapes in um from the south-west corner of "
@@ -458,6 +460,7 @@ def write_listing(design, run, groups, rows, straps, report, traced, ties, def_n
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="run that made the layout, for the header")
+    parser.add_argument("--outline", help="outline other than the release one, for the header")
     parser.add_argument("def_file")
     parser.add_argument("pin_order")
     parser.add_argument("scan_report")
@@ -477,7 +480,7 @@ def main():
         traced = trace_chains(design, report)
         ties = macro_ties(design)
         listing = write_listing(design, args.run, groups, rows, straps, report, traced, ties,
-                                args.def_file.split("/")[-1])
+                                args.def_file.split("/")[-1], args.outline)
 
     if problems:
         for problem in problems:
