@@ -29,3 +29,18 @@ lublin_cfar_135,setup_slack_ns,0.364332
 lublin_cfar_135,synth_cells,39003
 lublin_cfar_135,timed_endpoints,41550
 lublin_cfar_135,wire_length_um,3.12307e+06
+lublin_cfar_compact,bench_cycles_per_kpixel,2000
+lublin_cfar_compact,bench_tile_cycles_per_kpixel,14050
+lublin_cfar_compact,cell_area_um2,971149
+lublin_cfar_compact,core_area_um2,3.61439e+06
+lublin_cfar_compact,die_area_um2,3.69708e+06
+lublin_cfar_compact,excepted_endpoints,3540
+lublin_cfar_compact,exceptions,22
+lublin_cfar_compact,hold_slack_ns,0.027354
+lublin_cfar_compact,max_delays_ns,98.51
+lublin_cfar_compact,period_ns,8.51
+lublin_cfar_compact,power_mw,52.284
+lublin_cfar_compact,setup_slack_ns,0.732778
+lublin_cfar_compact,synth_cells,39003
+lublin_cfar_compact,timed_endpoints,41550
+lublin_cfar_compact,wire_length_um,3.06917e+06
