@@ -69,8 +69,10 @@ layout_sections = awk -v titles='^($(1))$$' \
   'previous ~ /^\# =+$$/ && /^\# / { title = substr($$0, 3) } \
    title ~ titles { print } { previous = $$0 }' flow/config.mk
 
-# Options that this file gives a stage on laypnr's command line
-LAYOUT_VALUES_5_1_grt := $(LAYOUT_GRT_ARGS)
+# Options that this file gives a stage on laypnr's command line, and the
+# fill options of the outline
+LAYOUT_VALUES_5_1_grt      := $(LAYOUT_GRT_ARGS)
+LAYOUT_VALUES_5_3_fillcell := $(LAYOUT_FILL_ARGS)
 
 layout_inputs = $(if $(LAYOUT_FILES_$(1)),cat $(LAYOUT_FILES_$(1));) \
   $(if $(LAYOUT_SECTIONS_$(1)),$(call layout_sections,$(LAYOUT_SECTIONS_$(1)));) \
@@ -89,9 +91,12 @@ layout-inputs: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_WORK)/fill_rules.json
 	    echo $$sum > $(LAYOUT_STAMPS)/$(stage); \
 	  fi;)
 
-$(LAYOUT_WORK)/fill_rules.json: flow/fill_rules.py
+# The rules are written again when the script or the outline's options
+# change, and replaced only when their text differs.
+$(LAYOUT_WORK)/fill_rules.json: flow/fill_rules.py Makefile
 	@mkdir -p $(@D)
-	python3 flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@
+	python3 flow/fill_rules.py $(LAYOUT_FILL_ARGS) $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@.partial
+	cmp -s $@.partial $@ && rm $@.partial || mv $@.partial $@
 
 # =============================================================================
 # Flow stages
