@@ -51,6 +51,11 @@ HANDOFF         := build/handoff$(CONFIG_SUFFIX)
 HANDOFF_SIGNOFF := build/signoff/lublin_cfar$(CONFIG_SUFFIX)
 POWER_SOURCES   := signoff/lublin_cfar$(if $(filter compact,$(OUTLINE)),_compact).sources.toml
 
+# The compact core is filled more densely, and its metal fill stands closer
+# to the wires, or Metal2 stays under its global density (specification,
+# section 10.6).
+LAYOUT_FILL_ARGS := $(if $(filter compact,$(OUTLINE)),--space-to-metal 0.6)
+
 # =============================================================================
 # Earlier release
 # =============================================================================

@@ -11,8 +11,8 @@
 # over the kit's least space between fillers (0.42 um). At 0.6 um Metal1
 # and Metal2 reached 34.5% against the global 35%.
 
+import argparse
 import json
-import sys
 
 KEPT_FREE = ["TopMetal2"]
 SIZES = {
@@ -21,12 +21,20 @@ SIZES = {
 }
 SHAPES = {"Metal1": "upright", "Metal2": "across", "Metal3": "upright", "Metal4": "across", "Metal5": "upright"}
 SPACE_TO_FILL = 0.45
+LEAST_SPACE_TO_METAL = 0.42
+SPACED_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 
-rules = json.load(open(sys.argv[1]))
+parser = argparse.ArgumentParser()
+parser.add_argument("--space-to-metal", type=float, help="space from fill to other metal on Metal2 to Metal5, um")
+parser.add_argument("platform_rules")
+parser.add_argument("output")
+arguments = parser.parse_args()
+
+rules = json.load(open(arguments.platform_rules))
 layers = rules["layers"]
 for layer in KEPT_FREE + list(SHAPES):
     if layer not in layers:
-        sys.exit("fill_rules.py: %s has no rule for %s" % (sys.argv[1], layer))
+        parser.exit(1, "fill_rules.py: %s has no rule for %s\n" % (arguments.platform_rules, layer))
 for layer in KEPT_FREE:
     del layers[layer]
 for layer, shape in SHAPES.items():
@@ -35,6 +43,15 @@ for layer, shape in SHAPES.items():
     layers[layer]["non-opc"]["height"] = heights
     layers[layer]["non-opc"]["space_to_fill"] = SPACE_TO_FILL
 
-with open(sys.argv[2], "w") as stream:
+# Fill may stand 0.42 um from other metal (rule MFil.c). The platform keeps
+# it 1 um away, which left Metal2 under its global density on a core
+# filled as densely as the compact outline's.
+if arguments.space_to_metal is not None:
+    if arguments.space_to_metal < LEAST_SPACE_TO_METAL:
+        parser.exit(1, "fill_rules.py: fill closer than %.2f um to metal breaks MFil.c\n" % LEAST_SPACE_TO_METAL)
+    for layer in SPACED_LAYERS:
+        layers[layer]["non-opc"]["space_to_non_fill"] = arguments.space_to_metal
+
+with open(arguments.output, "w") as stream:
     json.dump(rules, stream, indent=2)
-print("fill rules for %s written to %s" % (", ".join(layers), sys.argv[2]))
+print("fill rules for %s written to %s" % (", ".join(layers), arguments.output))
