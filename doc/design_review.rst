@@ -19,7 +19,9 @@ the plan of the 135 MHz grade, with its budgets recomputed from the
 reports of run 09, settled in the grade's budget (specification, section
 8), the final extraction and the electromigration checks. Rows P1 to P3
 are findings on the plan of the power recovery, settled in the clock gates
-of the specification, section 9. Run names are the testbench
+of the specification, section 9. Rows C1 to C4 are findings on the plan of
+the compact outline, settled in the specification, section 10, the
+floorplan check and the layout scripts of that outline. Run names are the testbench
 runs of the verification plan, section 4, and layout runs are those of
 ``runs/runs.rst``.
 
@@ -177,3 +179,23 @@ runs of the verification plan, section 4, and layout runs are those of
      - medium
      - Gates per entry on the output FIFO storage and the lane context by their write decode. The breakdown of release 1.2 gives the expected saving of each change before the RTL change (specification, sections 9.1 and 9.3)
      - ``make power-breakdown`` before and after on both grades, and sign-off's power figure on both release layouts
+   * - C1
+     - The plan was budgeted from synthesized area (59.4%). Placed, the cells and macros fill 65.9% of the compact core and the placed cells 44.4% of the core outside the macros, and the north band loses 28% of its area. The four lanes and the output FIFO storage alone would fill much of it
+     - high
+     - A budget of placed area by unit against the band, the spine and the channels, from the placement of release 1.3, with the unit that moves into the spine named (specification, section 10.2). Judged at placement and global route before any detailed route, with the die goal met at the second floorplan
+     - ``scripts/area_budget.py`` on runs 12 and 13, and the placement and global-route trials 13A to 13F (overflow by layer, tightest area, placed slack at the slow corner), runs/13_compact_outline.rst
+   * - C2
+     - The floorplan check holds the netlist to the 53% start of the release outline, so the compact outline at 59.4% fails it or has to skip it
+     - medium
+     - The check reads the targets of the outline that it checks (``flow/floorplan_targets.toml``). The release outline keeps its die, core and at most 54%, and the compact outline has its die, core, die goal, 58.4% to 60.4% and the 100 um reach of its read registers
+     - ``make floorplan-check`` on both outlines, each seen to fail with the other outline's targets and the compact one on the placement of trial 13B
+   * - C3
+     - A chip team reusing the netlist or chain order of release 1.3 for the compact part would test the wrong chains, because the chains are stitched by location and the tree and repair are rebuilt
+     - medium
+     - The synthesized netlist is reused, and the stitched, routed netlist, its chain order (``lublin_cfar_scan_chains.txt``) and its SPEF are handed off as the compact outline's own
+     - scan shift simulation and equivalence on the compact netlist, and the hand-off read-back of the compact views, which checks every register of the chain order against the netlist
+   * - C4
+     - The band of release 1.3 was given as 631.24 um against 638.80 um from the architecture's 1,156.70 um columns
+     - low
+     - The columns as placed are 1,164.26 um (five macros, two one-row gaps and two 100 um channels), so the release band is 631.24 um and the compact band 487.60 um (129 rows). Both bands and the spine are derived from the placed columns in the specification, section 10.1
+     - none needed (plan arithmetic)

@@ -534,11 +534,14 @@ it with 12 wrong decisions.
    reset                                        the first clock edge. Until then it only enables the loads of
                                                 ``cell_s1``, ``cell_s2`` and ``cell_l``, and every cell that
                                                 reaches a lane loads them again. Its flags are reset
-   ``beat_guard_active`` of the intake set on   It differs only for groups 0 and 1 of processing row 0. The
-   every issue                                  extra guard updates write columns 504 to 511, which row 1
-                                                updates from a zero base without using what it reads, and
-                                                their sums reach only the accumulator of the row before the
-                                                tile, which the takeover at group 3 discards
+   ``beat_guard_active`` of the intake held at  It differs only in the 8 beats of groups 0 and 1 of
+   1 (survivor 103)                             processing row 0. Those beats skip the line-store reads of
+                                                the guard rows, which then return 0, and the guard update
+                                                writes back the word it read, so columns 504 to 511 keep
+                                                every bit that is read. The changed guard sums reach only
+                                                the accumulator of the row before the tile, which the
+                                                takeover at group 3 replaces, and the window cells of those
+                                                beats, which carry no valid bit
    ``stage3_valid`` of a solver lane held at 1  The lane clock then never stops. A stopped lane holds no valid
    in the clock gate enable                     bit, its context entries are written only on entry, and the
                                                 threshold unit takes lane results only with their valid bit,
@@ -550,6 +553,16 @@ it with 12 wrong decisions.
                                                 outputs are tied low. The scan_clock run with ``WHITE_BOX``
                                                 catches it, in the simulator target of section 4.1
    ===========================================  =============================================================
+
+Survivor 103 was also simulated beside the unchanged RTL in a scratch
+testbench that drove both with the same inputs and compared every output
+port in every cycle: random tiles of 1 to 48 rows, early ``pix_last``,
+stalls on both streams, idle junk beats, back-to-back tiles and core
+resets in mid-tile and mid-flush, about 4.5 million records over 12 seeds,
+with the memories starting at zero and at random values. No port differed
+once the reset had acted. Since no input sequence reaches an output, no
+directed run can catch it, and none was added. That testbench was a
+scratch copy and is not kept in the repository.
 
 The last two mutants were applied by hand to a copy of the RTL and run in
 the simulator with ``WHITE_BOX``. With the test enable of lane 0 inverted,
