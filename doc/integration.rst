@@ -19,11 +19,14 @@ The figures of these notes come from run 12, the release build of both
 speed grades at commit ``f7ea015`` (release 1.3, with the clock gates of
 the power recovery), and its sign-off, where no other run is named. Figures
 named for runs 09 and 11 belong to release 1.2 and are kept where the
-change does not touch them. The
+change does not touch them. Section 9 gives what differs in the compact
+outline of release 1.4, with figures from run 13. The
 layout listing (``doc/layout_listing.rst``) gives every pin, supply strap,
 scan chain and tied macro pin of that layout. It is generated from the
 routed DEF by ``scripts/layout_listing.py``, which refuses a layout whose
 pins, straps or chains differ from the pin order and the stitch report.
+The compact outline has a listing of its own
+(``doc/layout_listing_compact.rst``).
 
 2 Pins
 ======
@@ -555,3 +558,82 @@ is a property of the block that the chip must allow for.
   Dynamic drop was not checked, and electromigration only against average
   limits (section 7). The block places no Activ fill and leaves TopMetal2
   empty, so the global Activ and TopMetal2 density rules are the chip's.
+
+9 Compact outline
+=================
+
+Release 1.4 is the 117.5 MHz block in the compact outline of the
+specification, section 10, built with ``OUTLINE=compact`` from the same
+synthesized netlist. Everything in sections 2 to 8 holds for it except
+what this section lists. Its figures come from run 13, the release build
+of commit ``77d761a``, and its own layout listing is
+``doc/layout_listing_compact.rst``.
+
+9.1 Outline and pins
+--------------------
+
+The die is 2,103.36 x 1,757.70 um (3,697,076 um2) and the core 2,083.20 x
+1,735.02 um, with the margins of release 1.3. The LEF abstract carries
+this outline. The pins keep their edges, layers, shape, pitch and order,
+and only their positions move with the shorter edges, as the table below
+gives for the first and last pin of each group.
+
+.. table:: Pin positions of the compact outline (pin centres, um)
+
+   =========  ==========  ===================  ===================
+   Group      Edge        First pin            Last pin
+   =========  ==========  ===================  ===================
+   pixel      north       305.76, 1,756.95     756.00, 1,756.95
+   core       north       1,048.32, 1,756.95   1,055.04, 1,756.95
+   record     north       1,347.36, 1,756.95   1,797.60, 1,756.95
+   ring       west        0.75, 1,727.04       0.75, 1,686.72
+   scan       west        0.75, 1,666.56       0.75, 1,552.32
+   =========  ==========  ===================  ===================
+
+9.2 Supplies
+------------
+
+The grid is that of section 4, with 27 VDD and 28 VSS TopMetal1 straps.
+The drop analysis assumes the same chip grid, TopMetal2 straps 100 um
+apart for each net, which here gives 486 VDD and 476 VSS feed points
+(``signoff/lublin_cfar_compact.sources.toml``, written by
+``scripts/power_sources.py`` from the compact placement). The static drop
+of run 13 is 0.56 mV (0.047%) at 52.28 mW in the workload.
+
+9.3 What differs from release 1.3
+---------------------------------
+
+The table below lists every view and figure that the chip must take from
+the compact outline's own hand-off and not from release 1.3.
+
+.. table:: Compact outline against release 1.3
+
+   ====================================  ===============================  ===============================
+   Item                                  Release 1.3, 117.5 MHz (run 12)  Compact outline (run 13)
+   ====================================  ===============================  ===============================
+   Die                                   2,275.20 x 1,901.34 um           2,103.36 x 1,757.70 um
+   Netlist after layout                  49,670 cells                     49,089 cells
+   Scan chains                           9, lengths as in section 5.1     9, the same lengths, another order
+   Feed points, VDD and VSS              570 and 570                      486 and 476
+   Insertion delay of clk at slow        1.41 to 1.68 ns                  1.67 to 1.99 ns
+   Port register skew                    0.035 ns                         0.093 ns
+   Furthest read register from its pin   141 um                           97 um
+   Least SRAM clock lead, slow/typ/fast  0.324/0.206/0.137 ns             0.323/0.205/0.138 ns
+   Workload power                        52.86 mW                         52.28 mW
+   ====================================  ===============================  ===============================
+
+The chain order of the compact netlist is handed off as
+``lublin_cfar_scan_chains.txt``, and a pattern set made for release 1.3
+does not apply to it. The timing models, SPEF and constraints are written
+from the compact layout in the same way as section 6 describes. The
+135 MHz grade exists only in the release 1.3 outline.
+
+9.4 Electromigration
+--------------------
+
+The checks of section 7 were run on the compact layout with its own
+workload activity and feed points. The worst supply-grid element stands at
+0.093 of its 105 C limit (VSS Metal1) and the worst clock or signal net at
+0.099 (a clock net's single Via4 cut), against 0.119 and 0.089 in run 12.
+On the harsher 125 C estimate of section 7 the worst element is at 0.40 of
+its limit, and at 0.48 with 20% more current at 1.32 V.
