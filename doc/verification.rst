@@ -641,17 +641,24 @@ wall time covers the whole make step.
    ``lane_results_collide.patch``
    ================================================  =========  ==========================================
 
+The routed netlist of the compact outline, stitched and repaired by its
+own layout, was proved equal to the RTL of release 1.3 in the same way
+(``make OUTLINE=compact equivalence-layout
+EQCHECK_LAYOUT_NETLIST=build/eqcheck/6_final.v``, working tree of run 13S,
+exit code 0), besides the equivalence check of its sign-off.
+
 With the frozen RTL as the reference, the make step stops before the proof
 and prints the findings ``x MemRead in lublin_cfar`` and ``x Const in
 lublin_cfar``. The netlist with the planted fault shows that the proof can
 fail. It ends with no answer rather than a difference, which sign-off and
 this make step both count as a failure.
 
-13 Record traces against release 1.2
-====================================
+13 Record traces against earlier releases
+=========================================
 
-Every change after release 1.2 must leave the record traces of every
-testbench run equal to those of the release (commit ``2287ea9``). ``make
+Every change after a release must leave the record traces of every
+testbench run equal to those of the release (release 1.2: commit
+``2287ea9``, release 1.3: commit ``f7ea015``). ``make
 release-traces`` unpacks the RTL, the design description and the case files
 of ``RELEASE_COMMIT`` with ``git archive`` into ``build/release/HASH`` and
 runs each run of ``design.json`` and ``square_tile`` with ``+trace`` on that
@@ -685,6 +692,12 @@ thread a run, on the RTL and on a synthesized netlist of the current RTL.
 The gated RTL of release 1.3 and the routed netlists of both grades of
 run 12 give traces equal to those of release 1.2 in all 13 runs (262,144
 records in square_tile, 43,008 in scenes).
+
+From release 1.4 on, ``RELEASE_COMMIT`` is release 1.3 (``f7ea015``) unless
+another is named, and with ``OUTLINE=compact`` the netlist logs go to
+``build/verif/release/netlist_compact``. The current RTL and the routed
+netlist of the compact outline give traces equal to those of release 1.3
+in all 13 runs (working tree of run 13S).
 
 14 Load duty of the register banks
 ==================================
