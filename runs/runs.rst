@@ -253,3 +253,103 @@ rows the markers of the kit's decks.
      - 0
      - 981,765 / 983,802
      - 12_power_recovery.rst
+   * - 12R
+     - 59ad894
+     - release 1.3 layouts of both grades rebuilt from a fresh clone after the compact outline's files: every stage's input stamp, the routed DEF and the routed netlist equal to run 12
+     - --
+     - --
+     - --
+     - 0 / 0
+     - 0
+     - 981,765 / 983,802
+     - 13_compact_outline.rst
+   * - 13A
+     - b89c48e
+     - compact outline, release floorplan, global route, without the west-margin hook of this commit: one Metal2 edge over in the west die margin
+     - +0.875 (flow)
+     - --
+     - --
+     - 1
+     - --
+     - n/a
+     - 13_compact_outline.rst
+   * - 13B
+     - b89c48e
+     - west die margin closed; routed, partial sign-off (power, slack, clocks, electrical, ir): 51.46 mW; read registers up to 218 um from their pins
+     - +0.569
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 997,310
+     - 13_compact_outline.rst
+   * - 13C
+     - 92d323a
+     - trial: read registers and their repair buffers moved in front of their pins; partial sign-off: 51.85 mW; one register at 109 um
+     - +0.711
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 998,690
+     - 13_compact_outline.rst
+   * - 13D
+     - 92d323a
+     - trial: read-register box 30 um clear of the channel mouth; routed: two edges over at macro corners; not kept
+     - +0.77 (flow)
+     - --
+     - --
+     - 2
+     - 0
+     - n/a
+     - 13_compact_outline.rst
+   * - 13E
+     - 59ad894
+     - read-register box 15 um clear of the mouth, at four and at eight threads (the same route); partial sign-off with --record: 52.28 mW; furthest register 97 um
+     - +0.733
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 971,149
+     - 13_compact_outline.rst
+   * - 13F
+     - 92d323a
+     - trial at four threads: read-register box 40 um deep and 30 um clear of the mouth; one edge over; not kept
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - n/a
+     - 13_compact_outline.rst
+   * - 13R
+     - 59ad894
+     - working-tree sign-off with --record: SIGNOFF PASS (30 checks); decks: global Metal2 density 33.45% against 35%, besides the two pending rows
+     - +0.733
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 971,149
+     - 13_compact_outline.rst
+   * - 13S
+     - f3ec5a0
+     - working tree, compact fill 0.6 um from other metal: sign-off with --record PASS (30 checks, figures equal to 13R); decks open on the two pending rows only (Metal2 37.30%); every own check, hand-off read-back and release traces pass
+     - +0.733
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 971,149
+     - 13_compact_outline.rst
+   * - 13
+     - 77d761a
+     - release 1.4, the compact outline, from a clean checkout: SIGNOFF PASS with release bars (31 checks), 52.28 mW, die 3,697,076 um2; decks: 2 density rules pending; every own check and the hand-off read-back pass; idle 7.84 mW
+     - +0.733
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 971,149
+     - 13_compact_outline.rst

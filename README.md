@@ -10,27 +10,60 @@ sends a 64-bit detection record for every pixel. Ten SRAM macros hold the
 line store, the column sums and the column delay. A synthesized sky130 build
 of the same RTL is kept as the reference for the record traces.
 
-![Routed layout, 117.5 MHz, run 12](runs/12_route.png)
+![Routed layout, compact outline, 117.5 MHz, run 13](runs/13_route_compact.png)
 
-**Status: release 1.3, the power recovery, both speed grades signed off at
-the owner's targets.** Release 1.3 clocks every low-duty register bank
-through a clock gate of its own (specification, section 9), which takes
-the workload power from 86.76 to 52.86 mW at 117.5 MHz and from 99.42 to
-59.45 mW at 135 MHz. The release run (run 12) cloned commit `f7ea015` into an
-empty build folder and ran `make signoff SIGNOFF_ARGS=--release` for the
-117.5 MHz grade and `make signoff GRADE=135 SIGNOFF_ARGS=--release` for the
-135 MHz grade. Each gave SIGNOFF PASS under the release bars, with 31
-checks passed in both modes at the slow, typical and fast corners (frozen,
-rebuilt and levels not applicable). The same make calls ran the deck
-configuration of each grade (extra rules clean, two density rules open as
-listed below), every own check, the hand-off views and their read-back,
-the power breakdown and the idle power. Its record is
-`runs/12_power_recovery.rst`. `signoff lock` passes.
+The picture shows release 1.4, the 117.5 MHz block in the compact outline.
+The release 1.3 layouts are in `runs/12_route.png` and
+`runs/12_route_135.png`.
 
-Every measured figure below comes from run 12 (commit `f7ea015`) unless
-the row says otherwise. The commits after it hold the run records and
-documents, and a fix to the grouping of the power breakdown's clock pin
-table (`dacd547`), which the specification's tables use.
+**Status: release 1.4, the compact outline, signed off at the owner's
+targets with the die goal met; release 1.3 unchanged.** Release 1.4 lays
+the 117.5 MHz block of release 1.3, from the same synthesized netlist, out
+in a die of 3,697,076 um2, 14.5% smaller (specification, section 10). The
+release run (run 13) cloned commit `77d761a` into an empty build folder
+and ran `make signoff OUTLINE=compact SIGNOFF_ARGS=--release`, which gave
+SIGNOFF PASS under the release bars, with 31 checks passed in both modes at
+the slow, typical and fast corners (frozen, rebuilt and levels not
+applicable). The same make call ran the deck configuration of the outline
+(extra rules clean, the two pending density rules open), every own check,
+the hand-off views and their read-back, the power breakdown and the idle
+power. Its record is `runs/13_compact_outline.rst`. The commits after
+`77d761a` hold documents, the run record, the layout listing and picture
+of the compact outline, and none of them changes a built result. The release 1.3
+configurations (`make signoff`, `GRADE=135`) were rebuilt from a fresh
+clone of `59ad894` after the compact outline's files went in, and every
+stage input, the routed DEF and the routed netlist of both equal those of
+run 12 (run 12R). `signoff lock` passes.
+
+The compact outline's figures stand beside those of release 1.3 at
+117.5 MHz below. Release 1.4 figures come from run 13 (`77d761a`) and
+release 1.3 figures from run 12 (`f7ea015`).
+
+| Figure | Target | Release 1.3, run 12, `f7ea015` | Release 1.4, compact, run 13, `77d761a` |
+|---|---|---|---|
+| Die | at most 4,326,000 / 3,700,000 um2 | 2,275.20 x 1,901.34 um, 4,325,929 um2 | 2,103.36 x 1,757.70 um, 3,697,076 um2 |
+| Utilization, synthesized cells and macros over the core (floorplan check) | 53% start / 59.4% | 50.69% | 59.41% |
+| Utilization after routing, cells and macros over the core | reported | 56.3% | 65.6% |
+| Setup at slow, func | 8.51 ns, 0.26 ns uncertainty, 5% OCV | +1.096 ns | +0.733 ns |
+| Hold at fast, both modes | 0.05 ns uncertainty | +0.047 ns | +0.027 ns |
+| Scan shift, setup at slow | 40 ns | +7.565 ns | +7.479 ns |
+| Power, workload, typical corner | at most 78.0 mW | 52.86 mW | 52.28 mW |
+| Power, idle (configured, stream stopped) | reported | 8.09 mW | 7.84 mW |
+| Static IR drop, each rail | 2.5% | 0.057% | 0.047% (0.56 mV) |
+| Global-route overflow | none | 0 edges at every route | 0 edges at every route |
+| Placed cells, cell area | synthesized at most 66,000 | 49,670, 981,765 um2 | 49,089, 971,149 um2 |
+| Clock skew, clk at slow (sign-off) | reported | 0.119 ns | 0.171 ns |
+| Furthest read-data register from its macro pin (floorplan check) | about 100 um / at most 100 um | 141 um (reported, no target) | 97 um |
+| Least SRAM clock lead, slow/typ/fast (clock report) | positive | 0.324 / 0.206 / 0.137 ns | 0.323 / 0.205 / 0.138 ns |
+| Electromigration, worst element of grid and nets | within the 105 C limit | 0.119, 0.089 | 0.093, 0.099 |
+| DRC main rules, LVS | clean | 0 markers, 11 of 11 | 0 markers, 11 of 11 |
+| DRC extra rules and density | clean | 0, density 2 rules pending | 0, density 2 rules pending (Metal2 37.30%) |
+| Record traces, sky130 netlist against SG13G2 routed | identical | 43,008 records match | 43,008 records match |
+| Record traces against release 1.3 (`f7ea015`), every bench run | identical | -- | 13 runs equal on the RTL and on the compact routed netlist (`make release-traces`, run 13S) |
+| Hand-off read-back | every held row within sign-off's spread | pass | pass, with the chain order checked against the netlist |
+
+The targets of both releases, both grades and every mode stand below.
+Release 1.3 figures come from run 12 (commit `f7ea015`).
 
 | Target | Specification | 117.5 MHz | 135 MHz |
 |---|---|---|---|
@@ -65,31 +98,47 @@ hierarchy to run. Sign-off times the whole block at every corner.
 ## Closed and open
 
 Closed: the specification and review table (rows R1 to R10, S1 to S3, L1
-to L10, G1 to G3 and P1 to P3), the bit-exact model, the full-size RTL with
-four lanes (frozen, with two changes after freeze: one for equivalence and
-live assertions, one for the power recovery), the bench with twelve
-sign-off runs and a 512-row run, synthesis, the fixed floorplan, grid,
-scan, the planned SRAM clock branch, the 124 clock gates and their
-placement, metal fill, the sign-off command's pass on both grades,
-equivalence with the RTL's unknown values free, the scan shift and
-four-state reset simulations, the trace comparisons with the sky130 build
-and with release 1.2, the clock report with its gate rows, the power
-breakdown and load duties before and after, the utilization breakdown,
+to L10, G1 to G3, P1 to P3 and C1 to C4), the bit-exact model, the
+full-size RTL with four lanes (frozen, with two changes after freeze: one
+for equivalence and live assertions, one for the power recovery), the
+bench with twelve sign-off runs and a 512-row run, synthesis, the fixed
+release floorplan and the compact floorplan with its own targets, the
+placed area budget, grid, scan, the planned SRAM clock branch, the read-data
+registers held to their pins in the compact outline, the 124 clock gates
+and their placement, metal fill, the sign-off command's pass on both grades
+and on the compact outline, equivalence with the RTL's unknown values free,
+the scan shift and four-state reset simulations, the trace comparisons with
+the sky130 build and with releases 1.2 and 1.3, the clock report with its
+gate rows, the power breakdown and load duties, the utilization breakdown,
 the shared-RTL check, electromigration of the grid and the clock and
-signal nets, and the hand-off views and their read-back on both grades.
-Both grades route with no global-route overflow at any route.
+signal nets, and the hand-off views and their read-back of all three
+configurations. Every configuration routes with no global-route overflow
+at any route.
 
 Open or not checked:
 - Two density rules of the deck configurations fail and are listed in
   `signoff/pending` with their cause: global Activ (32.60% of 35% in run
-  12, filled at chip level) and TopMetal2 (0%, left empty for the chip
-  grid).
+  12, 33.23% in the compact outline, filled at chip level) and TopMetal2
+  (0%, left empty for the chip grid). The compact outline does not raise
+  Activ to the 35% minimum, so the Activ row still covers all three
+  configurations.
 - Survivor 103 of the sign-off mutant check (one of 20 control mutants,
-  within the bar): the load enable of `beat_guard_active` in the intake
-  stuck at 1. The register then follows the next beat's row and group, and
-  the column sums read it four cycles after the issue, so it differs only
-  for group 1 of row 0. No run sees a record change, and the proof was not
-  decided. The testbench is locked, so no better test was added.
+  within the bar): `beat_guard_active` in the intake held at 1. It
+  changes the guard update of the 8 beats of groups 0 and 1 of row 0
+  only, which writes back the word it read, and the changed sums reach
+  only values that are discarded or carry no valid bit (verification,
+  section 10). A side-by-side simulation of the clean and mutated RTL over
+  about 4.5 million records found no port difference. No directed run can
+  catch it, so no extra bench was added, and the mutant check still
+  counts it as a survivor. The simulation was a scratch copy and is not in
+  the repository.
+- The read-data registers of release 1.3 stand up to 141 um (117.5 MHz)
+  and 161 um (135 MHz) from the column delay's pins, over the about
+  100 um of the plan. Their timing passes, and release 1.3 stays as it is.
+  The floorplan check reports the figure for the release outline without a
+  target.
+- The hold slack of the compact outline is +0.027 ns at the fast corner
+  in both modes, against +0.047 ns in release 1.3.
 - The process specification gives its electromigration limits at 105 C
   only. The checks keep them, and the margin at 125 C rests on an estimate
   with an assumed activation energy (integration notes, section 7).
@@ -97,14 +146,18 @@ Open or not checked:
   power of the typical corner. Contacts inside the cells were not checked.
 - The front end saved 1.0 mW less than its expected saving at 117.5 MHz,
   and the difference was not traced (specification, section 9.4).
+- The global Activ area fell from 1.41 to 1.23 mm2 in the compact
+  outline, so its density rose less than the architecture expected, and
+  the cause was not traced.
 - The hand-off read-back holds the handed netlist, SPEF and constraints to
   sign-off for setup at the slow corner and hold at the fast one only
   (integration notes, section 6.4).
 - The load duty after the change was counted on the RTL only
   (`make load-duty`), not on the netlists.
-- The ECO stage (`make eco`) has not run on a signed-off layout. Neither
-  grade had violations left to mend after routing.
-- Both grades share the netlist synthesized against 8.51 ns.
+- The ECO stage (`make eco`) has not run on a signed-off layout. No
+  configuration had violations left to mend after routing.
+- Both grades and the compact outline share the netlist synthesized
+  against 8.51 ns.
 
 ## Building
 
@@ -117,18 +170,18 @@ hand as a link to a scratch folder, or left to be made as a plain folder.
 | Command | Result |
 |---|---|
 | `make synth`, `make synth-sky130` | SG13G2 netlist, sky130 reference netlist |
-| `make place`, `make finish` | layout through placement, through GDS, in `build/flow/` (`GRADE=135`: `build/flow_135/`) |
+| `make place`, `make finish` | layout through placement, through GDS, in `build/flow/` (`GRADE=135`: `build/flow_135/`, `OUTLINE=compact`: `build/flow_compact/`) |
 | `make eco` | a repair and reroute round on the routed database |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of both modes in `build/handoff/` |
 | `make handoff-check` | every hand-off view read back and compared |
 | `make signoff` | layout, sign-off command, extra-rule and density DRC, own checks, hand-off views and their read-back |
-| `make signoff SIGNOFF_ARGS=--release` | the same with the release bars; every target takes `GRADE=135` for the 135 MHz grade |
+| `make signoff SIGNOFF_ARGS=--release` | the same with the release bars; every target takes `GRADE=135` for the 135 MHz grade and `OUTLINE=compact` for the compact outline |
 | `make own-checks` | floorplan, shared RTL, scan shift, reset, traces, clock report, utilization, electromigration |
 | `make fill-cost` | slack lost to metal fill by path class |
 | `make grade-files` | writes the 135 MHz constraints and design description from the 117.5 MHz ones |
 | `make equivalence`, `make simulation` | proof of the synthesized netlist, every bench run in four states |
-| `make release-traces` | record traces of every bench run compared with release 1.2 (`RELEASE_TRACE_NETLIST=` adds a netlist) |
-| `make load-duty` | load duty of every register bank in the workload run, release 1.2 and current RTL, in `build/power/` |
+| `make release-traces` | record traces of every bench run compared with release 1.3 (`RELEASE_COMMIT=` names another, `RELEASE_TRACE_NETLIST=` adds a netlist) |
+| `make load-duty` | load duty of every register bank in the workload run, the earlier release's and the current RTL, in `build/power/` |
 | `make power-breakdown`, `make idle-power` | sign-off's power by group and unit, and the idle block's power, of the grade's last sign-off |
 | `make ci` | the CI set, as `.ci/run` runs it |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
@@ -139,7 +192,8 @@ hand as a link to a scratch folder, or left to be made as a plain folder.
 - [doc/specification.rst](doc/specification.rst): arithmetic, pipeline, clocks, floorplan, power
 - [doc/interface.rst](doc/interface.rst): ports, streams, ring, resets and the outcome where requests meet
 - [doc/integration.rst](doc/integration.rst): pins, supplies, clocks, scan, tied macro pins, hand-off views
-- [doc/layout_listing.rst](doc/layout_listing.rst): every pin, strap and chain of the layout (generated)
+- [doc/layout_listing.rst](doc/layout_listing.rst): every pin, strap and chain of the release 1.3 layout (generated)
+- [doc/layout_listing_compact.rst](doc/layout_listing_compact.rst): the same for the compact outline (generated)
 - [doc/verification.rst](doc/verification.rst): testbench, runs and own checks
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
 - [runs/runs.rst](runs/runs.rst): layout and sign-off runs
