@@ -134,6 +134,18 @@ routed netlist equal those of run 12:
    135 MHz    6_final.def 968b9a0ee4c9f95d  6_final.v ca318b612b903493  (run 12: the same)
 
 Only the GDS differs, by the date that the merge writes into it. The
+sign-off command then ran on both rebuilt layouts in that clone with
+``--release`` and gave the figures of run 12 again:
+
+.. code-block:: text
+
+   SIGNOFF PASS lublin_cfar: 31 passed; not applicable: frozen, rebuilt, levels
+     power_mw=52.855 setup_slack_ns=1.0961 hold_slack_ns=0.046601
+   SIGNOFF PASS lublin_cfar_135: 31 passed; not applicable: frozen, rebuilt, levels
+     power_mw=59.452 setup_slack_ns=0.36433 hold_slack_ns=0.037804
+
+The deck configurations and the own checks were not run again on them,
+since their layouts equal those of run 12. The
 release fill rules are written unchanged by the new fill script. The
 floorplan check's new targets file keeps the release outline's rows, and
 its read-register row reports 141 um (117.5 MHz) and 161 um (135 MHz) for

@@ -255,10 +255,10 @@ rows the markers of the kit's decks.
      - 12_power_recovery.rst
    * - 12R
      - 59ad894
-     - release 1.3 layouts of both grades rebuilt from a fresh clone after the compact outline's files: every stage's input stamp, the routed DEF and the routed netlist equal to run 12
-     - --
-     - --
-     - --
+     - release 1.3 layouts of both grades rebuilt from a fresh clone after the compact outline's files: every stage's input stamp, the routed DEF and the routed netlist equal to run 12; sign-off with release bars PASS on both (52.86 / 59.45 mW)
+     - +1.096 / +0.364
+     - 0
+     - +0.047 / +0.038
      - 0 / 0
      - 0
      - 981,765 / 983,802

@@ -33,7 +33,8 @@ of the compact outline, and none of them changes a built result. The release 1.3
 configurations (`make signoff`, `GRADE=135`) were rebuilt from a fresh
 clone of `59ad894` after the compact outline's files went in, and every
 stage input, the routed DEF and the routed netlist of both equal those of
-run 12 (run 12R). `signoff lock` passes.
+run 12 (run 12R). The sign-off command with `--release` passed again on
+both (31 checks each, the figures of run 12). `signoff lock` passes.
 
 The compact outline's figures stand beside those of release 1.3 at
 117.5 MHz below. Release 1.4 figures come from run 13 (`77d761a`) and
@@ -53,7 +54,7 @@ release 1.3 figures from run 12 (`f7ea015`).
 | Global-route overflow | none | 0 edges at every route | 0 edges at every route |
 | Placed cells, cell area | synthesized at most 66,000 | 49,670, 981,765 um2 | 49,089, 971,149 um2 |
 | Clock skew, clk at slow (sign-off) | reported | 0.119 ns | 0.171 ns |
-| Furthest read-data register from its macro pin (floorplan check) | about 100 um / at most 100 um | 141 um (reported, no target) | 97 um |
+| Furthest read-data register from its macro pin (floorplan check) | about 100 um / at most 100 um | 141 um (this release's floorplan check on run 12's placement, no target) | 97 um |
 | Least SRAM clock lead, slow/typ/fast (clock report) | positive | 0.324 / 0.206 / 0.137 ns | 0.323 / 0.205 / 0.138 ns |
 | Electromigration, worst element of grid and nets | within the 105 C limit | 0.119, 0.089 | 0.093, 0.099 |
 | DRC main rules, LVS | clean | 0 markers, 11 of 11 | 0 markers, 11 of 11 |
