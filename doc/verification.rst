@@ -643,9 +643,9 @@ wall time covers the whole make step.
 
 The routed netlist of the compact outline, stitched and repaired by its
 own layout, was proved equal to the RTL of release 1.3 in the same way
-(``make OUTLINE=compact equivalence-layout
-EQCHECK_LAYOUT_NETLIST=build/eqcheck/6_final.v``, working tree of run 13S,
-exit code 0), besides the equivalence check of its sign-off.
+(``make OUTLINE=compact equivalence-layout`` with the routed netlist named
+as the layout netlist, working tree of run 13S, exit code 0), besides the
+equivalence check of its sign-off.
 
 With the frozen RTL as the reference, the make step stops before the proof
 and prints the findings ``x MemRead in lublin_cfar`` and ``x Const in
