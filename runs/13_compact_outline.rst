@@ -224,13 +224,46 @@ release 1.3. Both pass, and their cause was not traced. The workload power
 is 0.58 mW lower, and the wire length of the routed block fell from
 3.09 m to 3.07 m.
 
-5 Not run or not checked
-========================
+5 Checks seen to fail
+=====================
+
+The changed own checks were each given a bad input once:
+
+.. code-block:: text
+
+   compact targets on the run 12 placement:
+   FAIL  die / core / die area 4325929 um2, at most 3700000 um2
+   FAIL  utilization  50.69% synthesized ..., 58.4% to 60.4%        23 passed, 4 failed
+   release targets on the compact placement:
+   FAIL  die / core, utilization 59.41% synthesized ..., 0.0% to 54.0%  24 passed, 3 failed
+   compact targets on the placement of 13B:
+   FAIL  read registers ... ls0 218 ... at most 100 um               27 passed, 1 failed
+   hand-off read-back, release 1.3 views, one chain-order name altered:
+   FAIL 1 registers of the chain order are not in the netlist        HANDOFF CHECK FAIL
+   hand-off read-back, release 1.3 views against the compact outline:
+   FAIL GDS box 2275.200 x 1901.340 um against the die 2103.360 x 1757.700 um
+   FAIL LEF size differs from the die                                HANDOFF CHECK FAIL, 2 faults
+
+The same read-back passed on the unchanged release 1.3 views with the
+chain order added. CI passed on fresh clones of ``77d761a``, ``8417c6e``
+and ``d9b94e6`` with an empty home folder, with the compact outline's
+floorplan check in it.
+
+6 Open, not run or not checked
+==============================
 
 - ``make eco``: nothing was left to mend after routing.
 - The strict antenna deck of the machine's notes, as for release 1.3.
-- A trace of why the global Activ area fell with the die.
+- The deck configurations and own checks on the rebuilt layouts of 12R,
+  whose DEFs equal run 12's. Only the sign-off command ran on them.
+- A trace of why the global Activ area fell with the die. Global Activ
+  and TopMetal2 density stay in ``signoff/pending`` for all three
+  configurations.
+- A trace of why hold slack fell by 20 ps and skew rose by 52 ps.
 - A directed run for survivor 103: no input sequence can show it
-  (verification, section 10), so no extra bench was added.
+  (verification, section 10), so no extra bench was added, and the mutant
+  check still lists it. The side-by-side simulation behind that was a
+  scratch copy and is not kept.
+- The read-data registers of release 1.3 stand up to 141 um and 161 um
+  from their pins. That release is left as it is.
 - The 135 MHz grade in the compact outline, which the plan leaves out.
-

@@ -285,7 +285,7 @@ rows the markers of the kit's decks.
      - 13_compact_outline.rst
    * - 13C
      - 92d323a
-     - trial: read registers and their repair buffers moved in front of their pins; partial sign-off: 51.85 mW; one register at 109 um
+     - trial: read registers and their repair buffers moved in front of their pins (a first form, at global route only, moved registers alone and left those behind repair buffers at up to 177 um); partial sign-off: 51.85 mW; one register at 109 um
      - +0.711
      - 0
      - +0.036

@@ -54,13 +54,13 @@ release 1.3 figures from run 12 (`f7ea015`).
 | Global-route overflow | none | 0 edges at every route | 0 edges at every route |
 | Placed cells, cell area | synthesized at most 66,000 | 49,670, 981,765 um2 | 49,089, 971,149 um2 |
 | Clock skew, clk at slow (sign-off) | reported | 0.119 ns | 0.171 ns |
-| Furthest read-data register from its macro pin (floorplan check) | about 100 um / at most 100 um | 141 um (this release's floorplan check on run 12's placement, no target) | 97 um |
+| Furthest read-data register from its macro pin (floorplan check) | about 100 um / at most 100 um | 141 um (floorplan check of `59ad894` on run 12's placement, no target) | 97 um |
 | Least SRAM clock lead, slow/typ/fast (clock report) | positive | 0.324 / 0.206 / 0.137 ns | 0.323 / 0.205 / 0.138 ns |
 | Electromigration, worst element of grid and nets | within the 105 C limit | 0.119, 0.089 | 0.093, 0.099 |
 | DRC main rules, LVS | clean | 0 markers, 11 of 11 | 0 markers, 11 of 11 |
 | DRC extra rules and density | clean | 0, density 2 rules pending | 0, density 2 rules pending (Metal2 37.30%) |
 | Record traces, sky130 netlist against SG13G2 routed | identical | 43,008 records match | 43,008 records match |
-| Record traces against release 1.3 (`f7ea015`), every bench run | identical | -- | 13 runs equal on the RTL and on the compact routed netlist (`make release-traces`, run 13S) |
+| Record traces against release 1.3 (`f7ea015`), every bench run | identical | -- | 13 runs equal on the RTL and on the compact routed netlist (`make release-traces`, run 13S, `f3ec5a0`; the same routed netlist as run 13) |
 | Hand-off read-back | every held row within sign-off's spread | pass | pass, with the chain order checked against the netlist |
 
 The targets of both releases, both grades and every mode stand below.
@@ -157,6 +157,13 @@ Open or not checked:
   (`make load-duty`), not on the netlists.
 - The ECO stage (`make eco`) has not run on a signed-off layout. No
   configuration had violations left to mend after routing.
+- The strict antenna deck of the machine's notes was not run on any
+  configuration.
+- The deck configurations and own checks were not run again on the
+  rebuilt release 1.3 layouts of run 12R, whose DEFs equal run 12's; only
+  the sign-off command was.
+- No compact layout of the 135 MHz grade was made, as the plan keeps that
+  grade on the release outline.
 - Both grades and the compact outline share the netlist synthesized
   against 8.51 ns.
 
