@@ -26,30 +26,44 @@ export GRADE
 # Outlines
 # =============================================================================
 
-# The 117.5 MHz grade is also laid out in the compact outline of release
-# 1.4, with folders and sign-off files of its own. The 135 MHz grade keeps
-# the release outline.
+# Both grades are also laid out in the compact outline, with folders and
+# sign-off files of their own: the 117.5 MHz layout of release 1.4, and the
+# one die of release 1.5, laid out at 135 MHz and signed off at both grades.
 OUTLINE ?= release
 ifeq ($(OUTLINE),release)
 CONFIG_SUFFIX := $(GRADE_SUFFIX)
 else ifeq ($(OUTLINE),compact)
-ifneq ($(GRADE),117)
-$(error The compact outline is built at GRADE=117 only)
-endif
-CONFIG_SUFFIX := _compact
+CONFIG_SUFFIX := _compact$(GRADE_SUFFIX)
 else
 $(error OUTLINE is release or compact)
 endif
 export OUTLINE
 
-GRADE_PERIOD    := $(if $(GRADE_SUFFIX),7.407,8.51)
-LAYOUT_VARIANT  := $(if $(GRADE_SUFFIX),$(GRADE),$(if $(filter compact,$(OUTLINE)),compact,base))
+# The one die is timed at 117.5 MHz as well, on the same database, by the
+# sign-off configuration ending in _at_117. AT=117 points the sign-off,
+# clock, electromigration, power and read-back targets at that grade, and
+# leaves the layout folders alone.
+ONE_DIE := $(and $(filter compact,$(OUTLINE)),$(GRADE_SUFFIX))
+AT      ?=
+ifneq ($(AT),)
+ifeq ($(ONE_DIE)$(AT),_135117)
+TIMING_SUFFIX := _at_117
+else
+$(error AT=117 is given only with OUTLINE=compact GRADE=135)
+endif
+endif
+
+LAYOUT_VARIANT  := $(if $(ONE_DIE),compact_$(GRADE),$(if $(GRADE_SUFFIX),$(GRADE),$(if $(filter compact,$(OUTLINE)),compact,base)))
 LAYOUT_WORK     := $(CURDIR)/build/flow$(CONFIG_SUFFIX)
 LAYOUT_SDC      := flow/constraints/lublin_cfar_func$(GRADE_SUFFIX).sdc
-SIGNOFF_CONFIG  := signoff/lublin_cfar$(CONFIG_SUFFIX).toml
 HANDOFF         := build/handoff$(CONFIG_SUFFIX)
-HANDOFF_SIGNOFF := build/signoff/lublin_cfar$(CONFIG_SUFFIX)
 POWER_SOURCES   := signoff/lublin_cfar$(if $(filter compact,$(OUTLINE)),_compact).sources.toml
+
+# The grade that sign-off and the checks after it time
+GRADE_PERIOD    := $(if $(and $(GRADE_SUFFIX),$(if $(TIMING_SUFFIX),,1)),7.407,8.51)
+TIMING_SDC      := flow/constraints/lublin_cfar_func$(if $(TIMING_SUFFIX),,$(GRADE_SUFFIX)).sdc
+SIGNOFF_CONFIG  := signoff/lublin_cfar$(CONFIG_SUFFIX)$(TIMING_SUFFIX).toml
+HANDOFF_SIGNOFF := build/signoff/lublin_cfar$(CONFIG_SUFFIX)$(TIMING_SUFFIX)
 
 # The compact core is filled more densely, and its metal fill stands closer
 # to the wires, or Metal2 stays under its global density (specification,
@@ -94,10 +108,13 @@ floorplan-check: place
 	  --placed $(LAYOUT_RESULTS)/3_place.def \
 	  $(addprefix --lef ,$(LAYOUT_LEFS))
 
+# The one die is read back against the sign-off of each grade, with that
+# grade's functional constraints (AT=117 for the slower one).
 .PHONY: handoff-check
 handoff-check:
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/check_handoff.py --outline $(OUTLINE) \
-	  --handoff $(HANDOFF) --layout $(HANDOFF_FROM) --signoff $(HANDOFF_SIGNOFF)
+	  --handoff $(HANDOFF) --layout $(HANDOFF_FROM) --signoff $(HANDOFF_SIGNOFF) \
+	  $(if $(ONE_DIE),--func-sdc $(notdir $(TIMING_SDC)) --report $(HANDOFF)/check$(TIMING_SUFFIX).txt)
 
 # =============================================================================
 # Power
@@ -111,17 +128,17 @@ POWER_OTHER   ?=
 
 # Power of the configured block with the stream idle, from the end of the
 # stalls run, on the grade's final layout
-IDLE_CONFIG := signoff/lublin_cfar$(CONFIG_SUFFIX)_idle.toml
+IDLE_CONFIG := signoff/lublin_cfar$(CONFIG_SUFFIX)$(TIMING_SUFFIX)_idle.toml
 
 .PHONY: idle-power
 idle-power: $(LAYOUT_RESULTS)/6_final.def
-	signoff run $(IDLE_CONFIG) --only power -j 4 --out build/signoff/idle$(CONFIG_SUFFIX)
+	signoff run $(IDLE_CONFIG) --only power -j 4 --out build/signoff/idle$(CONFIG_SUFFIX)$(TIMING_SUFFIX)
 
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p build/power
 	$(PYTHON) scripts/power_breakdown.py --run $(POWER_SIGNOFF) $(POWER_NETLIST) \
-	  $(if $(POWER_OTHER),--run $(POWER_OTHER)) --output build/power/breakdown$(CONFIG_SUFFIX).txt
+	  $(if $(POWER_OTHER),--run $(POWER_OTHER)) --output build/power/breakdown$(CONFIG_SUFFIX)$(TIMING_SUFFIX).txt
 
 # =============================================================================
 # Pictures
@@ -148,6 +165,7 @@ runs/08_congestion.png: $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/route.gu
 ci: grade-files-check ci-function floorplan-check equivalence-layout ci-early check-shared-rtl
 	$(MAKE) --no-print-directory GRADE=135 floorplan-check ci-early
 	$(MAKE) --no-print-directory OUTLINE=compact floorplan-check ci-early
+	$(MAKE) --no-print-directory OUTLINE=compact GRADE=135 floorplan-check ci-early
 
 # The 135 MHz constraints and design description, written from those of
 # the 117.5 MHz grade and committed
@@ -179,12 +197,20 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 8
+	$(if $(ONE_DIE),signoff run $(SIGNOFF_CONFIG:.toml=_at_117.toml) $(SIGNOFF_ARGS) -j 8)
 	$(MAKE) --no-print-directory signoff-decks
 	$(MAKE) --no-print-directory own-checks
+	$(if $(ONE_DIE),$(AT_117) clock-report em-grid em-signal)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check
+	$(if $(ONE_DIE),$(AT_117) handoff-check)
 	$(MAKE) --no-print-directory power-breakdown
+	$(if $(ONE_DIE),$(AT_117) power-breakdown)
 	$(MAKE) --no-print-directory idle-power
+	$(if $(ONE_DIE),$(AT_117) idle-power)
+
+# The one die's checks that depend on the period, at 117.5 MHz
+AT_117 := $(MAKE) --no-print-directory AT=117
 
 # The kit's extra rules and the density rules, over an hour on this die
 signoff-decks: $(FINAL).gds
@@ -199,18 +225,49 @@ scan-sim: $(FINAL).v
 reset-sim: $(FINAL).v
 	scripts/reset_sim.sh $(FINAL).v
 
+CLOCK_DIR := build/clocks$(TIMING_SUFFIX)
+
 clock-report: $(FINAL).def $(FINAL).spef
-	@mkdir -p build/clocks
+	@mkdir -p $(CLOCK_DIR)
 	$(foreach corner,slow typ fast, \
-	  CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef CLOCK_SDC=$(LAYOUT_SDC) CLOCK_CORNER=$(corner) \
-	  CLOCK_REPORT=build/clocks/$(corner).rpt openroad -no_init -exit scripts/clock_report.tcl \
-	  > build/clocks/$(corner).log 2>&1 || { cat build/clocks/$(corner).rpt; exit 1; };)
-	cat build/clocks/slow.rpt build/clocks/typ.rpt build/clocks/fast.rpt
+	  CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef CLOCK_SDC=$(TIMING_SDC) CLOCK_CORNER=$(corner) \
+	  CLOCK_REPORT=$(CLOCK_DIR)/$(corner).rpt openroad -no_init -exit scripts/clock_report.tcl \
+	  > $(CLOCK_DIR)/$(corner).log 2>&1 || { cat $(CLOCK_DIR)/$(corner).rpt; exit 1; };)
+	cat $(CLOCK_DIR)/slow.rpt $(CLOCK_DIR)/typ.rpt $(CLOCK_DIR)/fast.rpt
 
 utilization: $(FINAL).def
 	python3 scripts/utilization.py --netlist $(LAYOUT_RESULTS)/1_2_yosys.v --def $(FINAL).def \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) > build/utilization.txt || { cat build/utilization.txt; exit 1; }
 	cat build/utilization.txt
+
+# =============================================================================
+# Setup slack by path class
+# =============================================================================
+
+# The final layout timed at the slow corner on sign-off's parasitics,
+# without repair, at the period of CLASS_SDC (the grade's by default), and
+# the worst path of each class split into clock, cell and wire delay.
+# CLASS_OTHER names the paths of another layout, printed beside these.
+CLASS_SDC    ?= $(TIMING_SDC)
+CLASS_PERIOD ?= $(GRADE_PERIOD)
+CLASS_DEF    ?= $(FINAL).def
+CLASS_SPEF   ?= $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CLASS_PATHS  ?= build/timing/class_paths$(CONFIG_SUFFIX)$(TIMING_SUFFIX).json
+CLASS_OTHER  ?=
+CLASS_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: class-slack
+class-slack:
+	@mkdir -p $(dir $(CLASS_PATHS))
+	CLASS_PATHS_LIBERTY="$(CLASS_LIBS)" CLASS_PATHS_LEFS="$(EM_TECH_LEF) $(LAYOUT_LEFS)" \
+	  CLASS_PATHS_DEF=$(CLASS_DEF) CLASS_PATHS_SPEF=$(CLASS_SPEF) CLASS_PATHS_SDC=$(CLASS_SDC) \
+	  CLASS_PATHS_PERIOD=$(CLASS_PERIOD) CLASS_PATHS_COUNT=3000 CLASS_PATHS_OUTPUT=$(CLASS_PATHS) \
+	  openroad -no_init -threads 2 -exit scripts/class_paths.tcl > $(CLASS_PATHS:.json=.log) 2>&1 \
+	  || { tail -n 5 $(CLASS_PATHS:.json=.log); exit 1; }
+	$(PYTHON) scripts/class_slack.py $(if $(CLASS_OTHER),$(CLASS_OTHER)) this=$(CLASS_PATHS) \
+	  --output $(CLASS_PATHS:.json=.txt)
 
 # =============================================================================
 # Electromigration
@@ -219,7 +276,7 @@ utilization: $(FINAL).def
 # Currents come from the workload activity that the last sign-off run of
 # the grade annotated, at the grade's period.
 EM_ACTIVITY ?= $(HANDOFF_SIGNOFF)/activity/activity.tcl
-EM_DIR      := build/em/$(if $(filter compact,$(OUTLINE)),compact,$(GRADE))
+EM_DIR      := build/em/$(if $(filter compact,$(OUTLINE)),compact$(GRADE_SUFFIX)$(TIMING_SUFFIX),$(GRADE))
 EM_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: em-grid em-signal

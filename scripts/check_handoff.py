@@ -632,11 +632,15 @@ def main():
     parser.add_argument("--threads", type=int, default=2, help="threads of each timing session")
     parser.add_argument("--jobs", type=int, default=2, help="timing sessions side by side")
     parser.add_argument("--report", help="default: HANDOFF/check.txt")
+    parser.add_argument("--func-sdc", default="lublin_cfar_func.sdc",
+                        help="handed functional constraints of the grade that --signoff timed")
     arguments = parser.parse_args()
 
     handoff = Path(arguments.handoff)
     signoff = Path(arguments.signoff)
-    work = handoff / "work" / "check"
+    work = handoff / "work" / ("check" + Path(arguments.func_sdc).stem.removeprefix("lublin_cfar_func"))
+    sdc_files = {"func": arguments.func_sdc, "shift": "lublin_cfar_shift.sdc"}
+    VIEWS[VIEWS.index("lublin_cfar_func.sdc")] = arguments.func_sdc
     work.mkdir(parents=True, exist_ok=True)
     scripts = Path(__file__).resolve().parent
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -649,7 +653,7 @@ def main():
     stdcell_lef = flow_home / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
 
     report = Report()
-    report.add(f"Hand-off read-back of {handoff}")
+    report.add(f"Hand-off read-back of {handoff}, functional constraints {arguments.func_sdc}, against {signoff}")
     die = die_area(arguments.targets, arguments.outline)
 
     # Layout identity
@@ -689,7 +693,7 @@ def main():
                                  for name, (direction, width) in plain_ports.items())
                        + f"  {TOP} block ({', '.join(f'.{name}({name})' for name in plain_ports)});\nendmodule\n")
     for corner in CORNERS:
-        common = {"CHECK_SDC": str(handoff / "lublin_cfar_func.sdc"), "CHECK_WORK": str(work)}
+        common = {"CHECK_SDC": str(handoff / sdc_files["func"]), "CHECK_WORK": str(work)}
         sessions.add(f"ports_block_{corner}", "sta", scripts / "handoff_ports.tcl", dict(common,
             CHECK_LIBERTY=" ".join(libraries[corner]), CHECK_NETLIST=str(handoff / "lublin_cfar.v"),
             CHECK_TOP=TOP, CHECK_SIDE="block", CHECK_SPEF=str(handoff / "lublin_cfar.spef"),
@@ -709,7 +713,7 @@ def main():
                         else signoff / "parasitics" / f"{spefs[corner][kind]}.spef")
                 sessions.add(f"slack_{mode}_{corner}_{kind}", "sta", scripts / "handoff_slack.tcl", {
                     "CHECK_LIBERTY": " ".join(libraries[corner]), "CHECK_NETLIST": str(handoff / "lublin_cfar.v"),
-                    "CHECK_TOP": TOP, "CHECK_SDC": str(handoff / f"lublin_cfar_{mode}.sdc"),
+                    "CHECK_TOP": TOP, "CHECK_SDC": str(handoff / sdc_files[mode]),
                     "CHECK_SPEF": str(spef), "CHECK_RESULT": str(work / f"slack_{mode}_{corner}_{kind}.tsv")})
     for name in [entry[0] for entry in sessions.queue]:
         for stale in work.glob(f"{name}.tsv"):
@@ -750,7 +754,7 @@ def main():
     models = {}
     for corner in CORNERS:
         models[corner] = (result(f"ports_block_{corner}"), result(f"ports_model_{corner}"))
-    check_models(report, models, liberty, set(signal_ports), latency_free_ports(handoff / "lublin_cfar_func.sdc"))
+    check_models(report, models, liberty, set(signal_ports), latency_free_ports(handoff / sdc_files["func"]))
 
     slacks = {(mode, corner): {kind: result(f"slack_{mode}_{corner}_{kind}") for kind in ("handed", "own", "other")}
               for mode in MODES for corner in SIGNOFF_CORNERS}
