@@ -192,7 +192,7 @@ HANDOFF_TRACES    ?= build/verif/trace
 HANDOFF_SIGNOFF   ?= build/signoff/lublin_cfar
 HANDOFF_WORK      := $(HANDOFF)/work
 HANDOFF_CORNERS   := slow typ fast
-HANDOFF_MODES     := func shift
+HANDOFF_MODES     := func shift $(if $(ONE_DIE),func_135)
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/lublin_cfar,.gds .lef .v _pg.v .spef _sky130.v \
                    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
@@ -252,9 +252,12 @@ $(HANDOFF)/lublin_cfar_traces.txt: $(HANDOFF_TRACE_LOGS) scripts/compare_traces.
 
 .PRECIOUS: $(HANDOFF_WORK)/lublin_cfar_%.sdc
 
-# The functional constraints are those of the grade being built.
-HANDOFF_SDC_func  ?= $(LAYOUT_SDC)
-HANDOFF_SDC_shift ?= flow/constraints/lublin_cfar_shift.sdc
+# The functional constraints are those of the grade being built. The one
+# die hands off those of both grades, the 135 MHz ones under their own name.
+HANDOFF_SDC_func     ?= $(if $(ONE_DIE),flow/constraints/lublin_cfar_func.sdc,$(LAYOUT_SDC))
+HANDOFF_SDC_func_135 ?= flow/constraints/lublin_cfar_func_135.sdc
+HANDOFF_SDC_shift    ?= flow/constraints/lublin_cfar_shift.sdc
+HANDOFF_MODEL_MODE   := func$(if $(ONE_DIE),_135)
 
 .SECONDEXPANSION:
 $(HANDOFF_WORK)/lublin_cfar_%.sdc: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)/lublin_cfar.spef \
@@ -273,7 +276,7 @@ $(HANDOFF)/lublin_cfar_%.sdc: $(HANDOFF_WORK)/lublin_cfar_%.sdc
 
 # The models are written without the port drive, which would add the clock
 # port's driver to every arc.
-$(HANDOFF_WORK)/model.sdc: $(HANDOFF_WORK)/lublin_cfar_func.sdc
+$(HANDOFF_WORK)/model.sdc: $(HANDOFF_WORK)/lublin_cfar_$(HANDOFF_MODEL_MODE).sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # Timing models, abstract and netlist with supply pins
