@@ -238,3 +238,64 @@ $(POWER_DIR)/load_duty_release.txt: $(RELEASE_TREE)/design.json scripts/load_dut
 
 $(POWER_DIR)/load_duty_current.txt: FORCE
 	$(call load_duty,current,.,$(DESIGN_JSON))
+
+# =============================================================================
+# Mutant beside the unchanged RTL
+# =============================================================================
+
+# Not part of ci. Each seed runs on one thread, so make -j 4 runs four at
+# once. The first half of the seeds start every register and memory at 0,
+# the second half at random values. The mutant copy is written under build,
+# never beside the RTL.
+SIDE_BY_SIDE_MUTANT  ?= 103
+SIDE_BY_SIDE_SEEDS   ?= 12
+SIDE_BY_SIDE_CYCLES  ?= 800000
+SIDE_BY_SIDE_THREADS ?= 1
+SIDE_BY_SIDE_DIR     := build/side_by_side/$(SIDE_BY_SIDE_MUTANT)
+SIDE_BY_SIDE_LIST    := $(shell seq 1 $(SIDE_BY_SIDE_SEEDS))
+SIDE_BY_SIDE_ZERO    := $(shell seq 1 $$(( $(SIDE_BY_SIDE_SEEDS) / 2 )))
+
+.PHONY: side-by-side
+
+$(SIDE_BY_SIDE_DIR)/mutant/files.f: scripts/mutant_copy.py $(SG13G2_RTL) $(DESIGN_JSON) FORCE
+	$(PYTHON) scripts/mutant_copy.py --design $(DESIGN_JSON) --mutant $(SIDE_BY_SIDE_MUTANT) \
+	    --output $(@D)
+
+# $(call side_by_side_start,SEED)
+side_by_side_start = $(if $(filter $(1),$(SIDE_BY_SIDE_ZERO)),zero,random)
+
+$(SIDE_BY_SIDE_DIR)/seed_%.log: $(SIDE_BY_SIDE_DIR)/mutant/files.f tb/side_by_side_tb.sv FORCE
+	@rm -f $@ $(basename $@).status $(basename $@).seconds
+	@echo "side by side: mutant $(SIDE_BY_SIDE_MUTANT), seed $*, $(call side_by_side_start,$*) start"
+	@start=$$(date +%s); \
+	$(POPPY) sim -nospecify --threads $(SIDE_BY_SIDE_THREADS) --seed $* --top side_by_side_tb \
+	    $(SG13G2_RTL) -f $< $(SG13G2_MODELS) tb/side_by_side_tb.sv \
+	    --two-state=$(if $(filter zero,$(call side_by_side_start,$*)),0,random:$*) \
+	    --two-state-module lublin_cfar --two-state-module lublin_cfar_mutant \
+	    +seed=$* +cycles=$(SIDE_BY_SIDE_CYCLES) +memories=$(call side_by_side_start,$*) > $@ 2>&1; \
+	echo $$? > $(basename $@).status; \
+	echo $$(( $$(date +%s) - start )) > $(basename $@).seconds
+
+# A seed passes on exit code 0 with the PASS line and without FAIL or error
+# lines. Every seed is tried before the verdict.
+side-by-side: $(foreach seed,$(SIDE_BY_SIDE_LIST),$(SIDE_BY_SIDE_DIR)/seed_$(seed).log)
+	@failed=""; records=0; cycles=0; \
+	for seed in $(SIDE_BY_SIDE_LIST); do \
+	    log=$(SIDE_BY_SIDE_DIR)/seed_$$seed.log; \
+	    status=$$(cat $(SIDE_BY_SIDE_DIR)/seed_$$seed.status 2>/dev/null || echo none); \
+	    seconds=$$(cat $(SIDE_BY_SIDE_DIR)/seed_$$seed.seconds 2>/dev/null || echo -); \
+	    line=$$(grep -m 1 '^SIDE BY SIDE PASS' $$log 2>/dev/null); \
+	    if [ "$$status" = 0 ] && [ -n "$$line" ] && ! grep -q 'SIDE BY SIDE FAIL\|^ERROR\|error' $$log; then \
+	        echo "$$line, $$seconds s"; \
+	        records=$$(( records + $$(echo "$$line" | sed 's/.* records=\([0-9]*\).*/\1/') )); \
+	        cycles=$$(( cycles + $$(echo "$$line" | sed 's/.* cycles=\([0-9]*\).*/\1/') )); \
+	    else \
+	        echo "seed $$seed: FAIL, exit code $$status, $$seconds s, see $$log"; \
+	        grep -m 5 'SIDE BY SIDE FAIL\|ERROR\|error' $$log; \
+	        failed="$$failed $$seed"; \
+	    fi; \
+	done; \
+	echo "mutant $(SIDE_BY_SIDE_MUTANT), commit $$(git rev-parse HEAD), RTL of commit $$(git log -1 --format=%H -- rtl $(DESIGN_JSON))$$(git status --porcelain -- rtl $(DESIGN_JSON) | grep -q . && echo ' with changes')"; \
+	echo "$(words $(SIDE_BY_SIDE_LIST)) seeds, $$cycles cycles, $$records records"; \
+	if [ -n "$$failed" ]; then echo "SIDE BY SIDE FAIL:$$failed"; exit 1; fi; \
+	echo "SIDE BY SIDE PASS"
