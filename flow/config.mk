@@ -186,3 +186,18 @@ export READ_REGISTER_MARGIN = 15
 
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_compact.tcl
 endif
+
+# =============================================================================
+# One compact die
+# =============================================================================
+
+# The 135 MHz layout in the compact outline, signed off at both grades. Its
+# wire estimates carry sign-off's capacitance scale at the slow and fast
+# corners (flow/layer_rc.tcl), so that timing repair sees the slews that
+# sign-off times.
+ifeq ($(OUTLINE)$(GRADE),compact135)
+export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
+export LAYER_CAP_SCALE_SLOW  = 1.12
+export LAYER_CAP_SCALE_FAST  = 0.88
+export ROUTE_ADJUST_METAL2   = 0.60
+endif
