@@ -24,7 +24,7 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 LAYOUT_HOOKS := $(addprefix $(CURDIR)/flow/,pins.tcl pin_order.txt macros.tcl \
                   scan_swap.tcl pdn.tcl scan_stitch.tcl tracks.tcl ties.tcl resize.tcl clock_gates.tcl \
                   port_buffers.tcl sram_clocks.tcl clock_tree.tcl global_route.tcl global_route_compact.tcl \
-                  resize_compact.tcl read_registers.tcl extraction.tcl) \
+                  resize_compact.tcl read_registers.tcl extraction.tcl layer_rc.tcl) \
                 $(CURDIR)/tools/final_report.tcl
 
 # Global routing keeps every layer on its tracks (-keep_to_tracks). Without
@@ -45,7 +45,7 @@ LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn \
 
 LAYOUT_FILES_1_synth              := $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 LAYOUT_FILES_2_1_floorplan        := flow/pins.tcl flow/pin_order.txt \
-                                     flow/tracks.tcl flow/ties.tcl
+                                     flow/tracks.tcl flow/ties.tcl $(if $(ONE_DIE),flow/layer_rc.tcl)
 LAYOUT_FILES_2_2_floorplan_macro  := flow/scan_swap.tcl flow/macros.tcl
 LAYOUT_FILES_2_4_floorplan_pdn    := flow/pdn.tcl
 LAYOUT_FILES_3_3_place_gp         := flow/scan_stitch.tcl flow/resize.tcl flow/clock_gates.tcl \
@@ -58,7 +58,7 @@ LAYOUT_FILES_5_3_fillcell         := flow/fill_rules.py
 LAYOUT_FILES_6_final              := flow/extraction.tcl tools/final_report.tcl
 
 LAYOUT_SECTIONS_1_synth              := Design|Macros and corners
-LAYOUT_SECTIONS_2_1_floorplan        := Floorplan$(if $(filter compact,$(OUTLINE)),|Compact outline)
+LAYOUT_SECTIONS_2_1_floorplan        := Floorplan$(if $(filter compact,$(OUTLINE)),|Compact outline)$(if $(ONE_DIE),|One compact die)
 LAYOUT_SECTIONS_3_1_place_gp_skip_io := Placement
 LAYOUT_SECTIONS_4_1_cts              := Clock tree
 LAYOUT_SECTIONS_5_1_grt              := Global route
