@@ -167,6 +167,24 @@ export TYP_LIB_FILES = $(CELL_LIB)_typ_1p20V_25C.lib \
                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # =============================================================================
+# One compact die
+# =============================================================================
+
+# The 135 MHz layout in the compact outline, signed off at both grades. Its
+# wire estimates carry sign-off's capacitance scale at the slow and fast
+# corners (flow/layer_rc.tcl), so that timing repair sees the slews that
+# sign-off times. Metal2 keeps a smaller reserve than the release layouts:
+# with 0.60, one gcell edge above the mouth of the west channel between
+# line-store banks 1 and 2 stayed over capacity after the timing repair,
+# and with 0.55 no edge was over at any of the three routes of the stage.
+ifeq ($(OUTLINE)$(GRADE),compact135)
+export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
+export LAYER_CAP_SCALE_SLOW  = 1.12
+export LAYER_CAP_SCALE_FAST  = 0.88
+export ROUTE_ADJUST_METAL2   = 0.55
+endif
+
+# =============================================================================
 # Compact outline
 # =============================================================================
 
@@ -185,19 +203,4 @@ export READ_REGISTER_DEPTH  = 50
 export READ_REGISTER_MARGIN = 15
 
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_compact.tcl
-endif
-
-# =============================================================================
-# One compact die
-# =============================================================================
-
-# The 135 MHz layout in the compact outline, signed off at both grades. Its
-# wire estimates carry sign-off's capacitance scale at the slow and fast
-# corners (flow/layer_rc.tcl), so that timing repair sees the slews that
-# sign-off times.
-ifeq ($(OUTLINE)$(GRADE),compact135)
-export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
-export LAYER_CAP_SCALE_SLOW  = 1.12
-export LAYER_CAP_SCALE_FAST  = 0.88
-export ROUTE_ADJUST_METAL2   = 0.60
 endif
