@@ -44,3 +44,33 @@ lublin_cfar_compact,setup_slack_ns,0.732778
 lublin_cfar_compact,synth_cells,39003
 lublin_cfar_compact,timed_endpoints,41550
 lublin_cfar_compact,wire_length_um,3.06917e+06
+lublin_cfar_compact_135,bench_cycles_per_kpixel,2000
+lublin_cfar_compact_135,bench_tile_cycles_per_kpixel,14050
+lublin_cfar_compact_135,cell_area_um2,1.01816e+06
+lublin_cfar_compact_135,core_area_um2,3.61439e+06
+lublin_cfar_compact_135,die_area_um2,3.69708e+06
+lublin_cfar_compact_135,excepted_endpoints,3540
+lublin_cfar_compact_135,exceptions,22
+lublin_cfar_compact_135,hold_slack_ns,0.019886
+lublin_cfar_compact_135,max_delays_ns,105.917
+lublin_cfar_compact_135,period_ns,7.407
+lublin_cfar_compact_135,power_mw,61.6066
+lublin_cfar_compact_135,setup_slack_ns,0.357542
+lublin_cfar_compact_135,synth_cells,39003
+lublin_cfar_compact_135,timed_endpoints,41550
+lublin_cfar_compact_135,wire_length_um,3.30316e+06
+lublin_cfar_compact_135_at_117,bench_cycles_per_kpixel,2000
+lublin_cfar_compact_135_at_117,bench_tile_cycles_per_kpixel,14050
+lublin_cfar_compact_135_at_117,cell_area_um2,1.01816e+06
+lublin_cfar_compact_135_at_117,core_area_um2,3.61439e+06
+lublin_cfar_compact_135_at_117,die_area_um2,3.69708e+06
+lublin_cfar_compact_135_at_117,excepted_endpoints,3540
+lublin_cfar_compact_135_at_117,exceptions,22
+lublin_cfar_compact_135_at_117,hold_slack_ns,0.019886
+lublin_cfar_compact_135_at_117,max_delays_ns,98.51
+lublin_cfar_compact_135_at_117,period_ns,8.51
+lublin_cfar_compact_135_at_117,power_mw,53.8273
+lublin_cfar_compact_135_at_117,setup_slack_ns,1.46054
+lublin_cfar_compact_135_at_117,synth_cells,39003
+lublin_cfar_compact_135_at_117,timed_endpoints,41550
+lublin_cfar_compact_135_at_117,wire_length_um,3.30316e+06
