@@ -145,9 +145,10 @@ power-breakdown:
 # =============================================================================
 
 # The routed block, scaled down for the run records (the *_135.png
-# pictures with GRADE=135, the *_compact.png ones with OUTLINE=compact)
+# pictures with GRADE=135, the *_compact.png ones with OUTLINE=compact, and
+# the *_compact_135.png one with both)
 runs/06_route.png runs/08_route.png runs/10_route_135.png runs/12_route.png runs/12_route_135.png \
-runs/13_route_compact.png: $(LAYOUT_REPORTS)/6_final.png
+runs/13_route_compact.png runs/14_route_compact_135.png: $(LAYOUT_REPORTS)/6_final.png
 	convert $< -resize 800x -colors 256 PNG8:$@
 
 # The gcell edges that the final route guides fill most, over the routed cells
