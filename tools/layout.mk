@@ -226,7 +226,13 @@ $(HANDOFF)/lublin_cfar.v: $(HANDOFF_FROM)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/lublin_cfar.spef: $(HANDOFF_FROM)/6_final.spef
+# The one die hands off sign-off's nominal extraction, the SPEF that its
+# sign-off timed: the layout's own, which carries the metal fill, gave a
+# slow setup slack 0.022 ns above sign-off's spread on run 14. The other
+# layouts hand off the layout's own. Sign-off runs before the views.
+HANDOFF_SPEF ?= $(if $(ONE_DIE),$(HANDOFF_SIGNOFF)/parasitics/typ_1p20V_25C.spef,$(HANDOFF_FROM)/6_final.spef)
+
+$(HANDOFF)/lublin_cfar.spef: $(HANDOFF_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
