@@ -41,8 +41,9 @@ SPREAD_MARGIN = 0.005            # handed parasitics inside sign-off's spread
 
 # Setup closes at the slow corner and hold at the fast one, and only these
 # are held to sign-off. At the other two the input budgets count from one
-# reference register for all corners, and the handed SPEF carries the metal
-# fill, which sign-off's extraction leaves out; those rows are noted.
+# reference register for all corners, and the layout's SPEF, handed off for
+# every layout but the one die, carries the metal fill, which sign-off's
+# extraction leaves out; those rows are noted.
 BINDING = {("slow", "setup"), ("fast", "hold")}
 GEOMETRY_TOLERANCE = 0.001       # um
 SHOWN = 10                       # differing arcs listed per corner
