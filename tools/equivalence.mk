@@ -11,9 +11,10 @@ EQCHECK ?= eqcheck
 # eqcheck refuses paths through a link, and build may be one.
 EQCHECK_ROOT ?= $(shell mkdir -p build && realpath build)/eqcheck
 
-# The last database of the layout flow, written out as a netlist
+# The last database of the layout flow, written out as a netlist; for the
+# one compact die, whose sign-off runs this proof, its routed netlist
 EQCHECK_LAYOUT_DIR     ?= $(LAYOUT_RESULTS)
-EQCHECK_LAYOUT_NETLIST ?= build/eqcheck/3_place.v
+EQCHECK_LAYOUT_NETLIST ?= $(if $(ONE_DIE),$(LAYOUT_RESULTS)/6_final.v,build/eqcheck/3_place.v)
 LAYPNR                 ?= laypnr
 
 EQCHECK_LIBS    := $(SG13G2_CELL_LIB) $(SG13G2_MACRO_LIBS)
