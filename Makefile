@@ -194,6 +194,8 @@ SIGNOFF_ARGS ?=
 # The layout flow merges the GDS again on every call of finish, and the new
 # file carries a new date. The steps after sign-off therefore read the
 # finished files and never call finish, so that they see the signed-off GDS.
+# The one compact die's sign-off also proves its routed netlist equal to the
+# RTL and compares the traces of that netlist with release 1.3.
 .PHONY: signoff signoff-decks own-checks clock-report scan-sim reset-sim utilization
 signoff:
 	$(MAKE) --no-print-directory finish
@@ -202,6 +204,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-decks
 	$(MAKE) --no-print-directory own-checks
 	$(if $(ONE_DIE),$(AT_117) clock-report em-grid em-signal)
+	$(if $(ONE_DIE),$(MAKE) --no-print-directory equivalence-layout)
+	$(if $(ONE_DIE),$(MAKE) --no-print-directory -j 4 release-traces RELEASE_TRACE_NETLIST=$(FINAL).v SIM_THREADS=1)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check
 	$(if $(ONE_DIE),$(AT_117) handoff-check)
