@@ -554,15 +554,52 @@ it with 12 wrong decisions.
                                                 catches it, in the simulator target of section 4.1
    ===========================================  =============================================================
 
-Survivor 103 was also simulated beside the unchanged RTL in a scratch
-testbench that drove both with the same inputs and compared every output
-port in every cycle: random tiles of 1 to 48 rows, early ``pix_last``,
-stalls on both streams, idle junk beats, back-to-back tiles and core
-resets in mid-tile and mid-flush, about 4.5 million records over 12 seeds,
-with the memories starting at zero and at random values. No port differed
-once the reset had acted. Since no input sequence reaches an output, no
-directed run can catch it, and none was added. That testbench was a
-scratch copy and is not kept in the repository.
+Survivor 103 is also simulated beside the unchanged RTL by the testbench
+``tb/side_by_side_tb.sv``. It drives both copies with the same inputs and
+compares every output port at every falling ``clk`` edge, and ``ring_dout``
+also at every falling ``ring_clk`` edge, from the first edge after each
+reset has acted. ``make -j 4 side-by-side``, which is not part of CI, writes
+the mutant copy into ``build/side_by_side/`` with
+``scripts/mutant_copy.py`` and then runs 12 seeds of 800,000 ``clk``
+cycles, each on one thread. The script renames the modules of the copy and
+stops unless the edited line is found exactly once. The stimulus holds random tiles of 1 to
+48 rows, early ``pix_last``, bursty ``pix_valid`` and ``rec_ready``, idle
+junk beats, back-to-back tiles, core resets in mid-tile and mid-flush, ring
+resets, and frames of ``configs.hex`` or random frames. Seeds 1 to 6 start
+every register and memory at 0 and seeds 7 to 12 at random values. Both
+copies get the same memory words, and the registers of each copy are drawn
+separately. A seed fails at the first port that differs, when no record
+is transferred, and when the ``beat_guard_active`` registers of the two
+copies never differ, because the stimulus then did not reach the mutant.
+
+The run of ``make -j 4 side-by-side`` at commit ``348a80c``, whose RTL is
+that of commit ``bc51179``, is summarized below (last line of its log:
+``12 seeds, 9599988 cycles, 2126830 records``, ``SIDE BY SIDE PASS``). The
+12 seeds took 19 min 24 s of wall time at four threads, 330 s to 469 s
+each, beside layout runs on the other cores. An earlier run of the same
+bench on a working tree at commit ``c96ed63`` gave the same figures.
+
+.. table:: Side-by-side run of survivor 103
+
+   ========  ======  =====  =========  =========  ======================  ==========
+   Seeds     Start   Tiles  Cycles     Records    ``beat_guard_active``   Ports that
+                                                  differing, cycles       differed
+   ========  ======  =====  =========  =========  ======================  ==========
+   1 to 6    0       108    4,799,994  1,073,401  2,304                   None
+   7 to 12   Random  102    4,799,994  1,053,429  2,416                   None
+   ========  ======  =====  =========  =========  ======================  ==========
+
+Of the 210 tiles, 75 ended with an early ``pix_last`` and 66 followed the
+tile before without a gap. Core resets cut 35 tiles during intake and 41
+during the flush, and 17 ring resets and 366 frames took place. No port
+differed once the reset had acted. With ``SIDE_BY_SIDE_MUTANT=guard_low``,
+which holds ``beat_guard_active`` at 0, both seeds tried fail at the first
+record of the first tile (seed 1 at cycle 14,438, ``rec_data``). The target
+was also seen to fail with a simulator that cannot start and with runs too
+short to reach the mutant or to transfer a record, and the copy script
+stopped on an intake file with the edited line changed and with it doubled.
+Because survivor 103 reaches no output, no directed run can catch it, and
+none was added.
 
 The last two mutants were applied by hand to a copy of the RTL and run in
 the simulator with ``WHITE_BOX``. With the test enable of lane 0 inverted,
