@@ -21,7 +21,10 @@ reports of run 09, settled in the grade's budget (specification, section
 are findings on the plan of the power recovery, settled in the clock gates
 of the specification, section 9. Rows C1 to C4 are findings on the plan of
 the compact outline, settled in the specification, section 10, the
-floorplan check and the layout scripts of that outline. Run names are the testbench
+floorplan check and the layout scripts of that outline. Rows D1 to D5 are
+findings on the plan of the one compact die, settled in its sign-off
+configurations, the specification, section 11, and the run record of run
+14. Run names are the testbench
 runs of the verification plan, section 4, and layout runs are those of
 ``runs/runs.rst``.
 
@@ -199,3 +202,28 @@ runs of the verification plan, section 4, and layout runs are those of
      - low
      - The columns as placed are 1,164.26 um (five macros, two one-row gaps and two 100 um channels), so the release band is 631.24 um and the compact band 487.60 um (129 rows). Both bands and the spine are derived from the placed columns in the specification, section 10.1
      - none needed (plan arithmetic)
+   * - D1
+     - The 117.5 MHz configuration of the one die included the compact outline's limits under another name. The lock wants each configuration to include the locked limits of its own name, so the slower grade could never pass, and taking the name ``lublin_cfar_compact`` instead would share release 1.4's output folder and record row, whose setup slack lies 0.37 ns from the one die's
+     - high
+     - A locked ``signoff/lublin_cfar_compact_135_at_117.limits.toml`` (the compact outline's 117.5 MHz limits), included by the configuration of that name, which has its own output folder and record row. Release 1.4's configuration and row are unchanged
+     - ``signoff lock``; both configurations with ``--release`` on the one database (run 14)
+   * - D2
+     - The power targets of the one die (89.5 mW at 135 MHz, 78.0 mW at 117.5 MHz) are in no locked limits file, so a layout over them would still pass sign-off
+     - medium
+     - The targets stay out of the locked limits, as targets of a later change. The README sets sign-off's power figure of each configuration beside its target, and a miss would be listed as open
+     - sign-off's power figure in both configurations (run 14)
+   * - D3
+     - On three missed attempts the plan handed nothing off, where hand-off and release should go on from the best routed database with the miss stated
+     - medium
+     - On a miss, the best database is signed off in both configurations with the miss pending (best slack, path class, cause), handed off and released as 1.5, with the README saying that the 135 MHz grade is not signed off on it (specification, section 11). Run 14 met 7.407 ns, so this path was not taken
+     - the release run of the one die (run 14); the miss path itself was not exercised
+   * - D4
+     - Electromigration of clock and signal nets was said to be a target that nothing can check, since sign-off judges no current density
+     - medium
+     - The project's own grid and signal-net checks of release 1.2, each seen to fail on a bad input, run on the one die at both frequencies, with the workload activity of each configuration's sign-off
+     - ``make em-grid em-signal`` and ``make AT=117 em-grid em-signal`` on the one die (run 14)
+   * - D5
+     - The starting figures mixed runs: the -0.404 ns window deficit is of the run 04 to 07 layouts and the +0.283 ns of run 11, not of run 12
+     - low
+     - The routed 117.5 MHz databases of runs 12 and 13 were timed at 7.407 ns without repair on sign-off's extraction, and each class's deficit is given with its run, database and stage
+     - ``make class-slack`` on both databases, the class table of runs/14_one_die.rst, section 1
