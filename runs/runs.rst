@@ -353,3 +353,83 @@ rows the markers of the kit's decks.
      - 0
      - 971,149
      - 13_compact_outline.rst
+   * - 14A
+     - c96ed63, working tree
+     - trial of the one die: compact floorplan with the 135 MHz settings, Metal2 reserve 0.65; routed; sign-off --only at 7.407 ns
+     - +0.139
+     - --
+     - +0.050
+     - 0
+     - --
+     - n/a
+     - 14_one_die.rst
+   * - 14B
+     - c96ed63, working tree
+     - trial: 14A with wire estimates at sign-off's capacitance scale (kept, 4fa3d05); routed; sign-off --only
+     - +0.395
+     - --
+     - +0.037
+     - 18, 1 after repair
+     - --
+     - n/a
+     - 14_one_die.rst
+   * - 14C
+     - c96ed63, working tree
+     - trial: 14B with Metal2 reserve 0.60; 1 edge over after power recovery; not kept
+     - --
+     - --
+     - --
+     - 0, 2, 1
+     - --
+     - n/a
+     - 14_one_die.rst
+   * - 14D
+     - c96ed63, working tree
+     - trial: 14B with the channel-mouth blockage 60 um deep; not kept
+     - --
+     - --
+     - --
+     - 28
+     - --
+     - n/a
+     - 14_one_die.rst
+   * - 14E
+     - c96ed63, working tree
+     - trial: 14D with Metal2 reserve 0.60; not kept
+     - --
+     - --
+     - --
+     - 26
+     - --
+     - n/a
+     - 14_one_die.rst
+   * - 14F
+     - c96ed63, working tree
+     - trial: 14B with Metal2 reserve 0.55 (kept, 6f51323); routed, 0 router violations; sign-off --only
+     - +0.358
+     - --
+     - +0.020
+     - 0
+     - 0
+     - n/a
+     - 14_one_die.rst
+   * - 14G
+     - c96ed63, working tree
+     - trial: 14B with Metal2 reserve 0.50; not kept
+     - --
+     - --
+     - --
+     - 11
+     - --
+     - n/a
+     - 14_one_die.rst
+   * - 14R
+     - 6f51323
+     - working-tree sign-off with --record in both configurations (7.407 ns and 8.51 ns, checks bench to goals); every own check passes; hand-off read-back fails on the router's SPEF (+0.022 ns above sign-off's spread) and passes on sign-off's (2ec5ca9)
+     - +0.358
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 1,018,160
+     - 14_one_die.rst
