@@ -20,7 +20,8 @@ speed grades at commit ``f7ea015`` (release 1.3, with the clock gates of
 the power recovery), and its sign-off, where no other run is named. Figures
 named for runs 09 and 11 belong to release 1.2 and are kept where the
 change does not touch them. Section 9 gives what differs in the compact
-outline of release 1.4, with figures from run 13. The
+outline of release 1.4, with figures from run 13, and section 10 the one
+compact die of release 1.5, with figures from run 14. The
 layout listing (``doc/layout_listing.rst``) gives every pin, supply strap,
 scan chain and tied macro pin of that layout. It is generated from the
 routed DEF by ``scripts/layout_listing.py``, which refuses a layout whose
@@ -626,7 +627,8 @@ The chain order of the compact netlist is handed off as
 ``lublin_cfar_scan_chains.txt``, and a pattern set made for release 1.3
 does not apply to it. The timing models, SPEF and constraints are written
 from the compact layout in the same way as section 6 describes. The
-135 MHz grade exists only in the release 1.3 outline.
+135 MHz grade of release 1.4 exists only in the release 1.3 outline;
+release 1.5 adds it in the compact outline (section 10).
 
 9.4 Electromigration
 --------------------
@@ -637,3 +639,99 @@ workload activity and feed points. The worst supply-grid element stands at
 0.099 (a clock net's single Via4 cut), against 0.119 and 0.089 in run 12.
 On the harsher 125 C estimate of section 7 the worst element is at 0.40 of
 its limit, and at 0.48 with 20% more current at 1.32 V.
+
+10 One compact die
+==================
+
+Release 1.5 is the 135 MHz block in the compact outline of section 9,
+built with ``OUTLINE=compact GRADE=135`` from the same synthesized netlist
+and signed off at both grades on one routed database (specification,
+section 11). A chip of either grade takes the same GDS, LEF, netlists,
+SPEF, models and chain order from ``build/handoff_compact_135/``; only the
+functional constraints differ. Everything in sections 2 to 9 holds for it
+except what this section lists. Its figures come from run 14, the release
+build of the one die (``runs/14_one_die.rst``), and its own layout listing
+is ``doc/layout_listing_compact_135.rst``; its pins and supply straps are
+those of the compact outline, and only its chains differ.
+
+10.1 Constraints of each grade
+------------------------------
+
+.. table:: Constraints handed off with the one die
+
+   ============================  ==================================================  =========================================
+   File                          Use                                                 Source in the repository
+   ============================  ==================================================  =========================================
+   ``lublin_cfar_func_135.sdc``  functional mode of the 135 MHz chip, 7.407 ns       ``flow/constraints/lublin_cfar_func_135.sdc``
+   ``lublin_cfar_func.sdc``      functional mode of the 117.5 MHz chip, 8.51 ns      ``flow/constraints/lublin_cfar_func.sdc``
+   ``lublin_cfar_shift.sdc``     scan shift of both chips, 40 ns                     ``flow/constraints/lublin_cfar_shift.sdc``
+   ============================  ==================================================  =========================================
+
+The port budgets in ns, the uncertainty and the derates are the same in
+both functional files, so the clock-to-output and setup and hold arcs of
+the timing models serve both grades. The models are written from the
+135 MHz constraints. Only the bounds of ``rst_n`` and ``ring_rst_n`` in
+the models follow the period, and the chip does not time these pins by
+the models (section 6.3). The read-back of section 6.4 runs once against
+each grade's sign-off, with that grade's functional constraints and the
+shift constraints.
+
+The handed SPEF of the one die is sign-off's nominal extraction
+(``typ_1p20V_25C.spef`` of the 135 MHz sign-off), the parasitics on which
+the die was signed off, and not the layout flow's extraction that the
+other releases hand off. It therefore carries no metal fill. The layout
+flow's extraction gave a slow setup slack 0.022 ns above sign-off's
+spread in the read-back of the working tree, because it charges about 8%
+more capacitance (509.8 against 471.4 pF) and puts the clock of a gated
+read register later.
+
+10.2 What differs from releases 1.3 and 1.4
+-------------------------------------------
+
+.. table:: One die against releases 1.3 and 1.4
+
+   =====================================  ========================  ========================  ========================
+   Item                                   Release 1.3, 135 MHz      Release 1.4, 117.5 MHz    One die, both grades
+                                          (run 12)                  (run 13)                  (run 14)
+   =====================================  ========================  ========================  ========================
+   Die                                    2,275.20 x 1,901.34 um    2,103.36 x 1,757.70 um    2,103.36 x 1,757.70 um
+   Netlist after layout                   50,187 cells              49,089 cells              53,692 cells
+   Scan chains                            9                         9, another order          9, the same lengths,
+                                                                                              another order
+   Feed points, VDD and VSS               570 and 570               486 and 476               486 and 476
+   Insertion delay of clk, slow           1.44 to 1.74 ns           1.67 to 1.99 ns           1.546 to 1.880 ns
+   Mean arrival of clk, slow/typ/fast     1.591/1.002/0.664 ns      --                        1.694/1.074/0.732 ns
+   Mean ring_clk arrival, slow/typ/fast   0.927/0.598/0.416 ns      --                        1.001/0.642/0.440 ns
+   Port register skew                     0.059 ns                  0.093 ns                  0.077 ns
+   Furthest read register from its pin    161 um                    97 um                     84 um
+   Least SRAM clock lead, slow/typ/fast   0.361/0.226/0.148 ns      0.323/0.205/0.138 ns      0.288/0.176/0.091 ns
+   Handed SPEF                            layout flow's             layout flow's             sign-off's nominal
+   =====================================  ========================  ========================  ========================
+
+The mean arrivals are those of the sign-off of run 14, on the handed
+extraction, and the chip's clock tree should balance to them as section
+3.1 describes. The insertion delay range comes from the project's clock
+report on the layout flow's extraction. Every SRAM macro's clock leads its read registers
+at all three corners. The 124 clock gates keep at least 2.338 ns of enable
+setup at 135 MHz and 3.441 ns at 117.5 MHz at the slow corner, and
+0.251 ns of enable hold at the fast corner. A pattern set made for release
+1.3 or 1.4 does not apply to the one die's chain order.
+
+10.3 Power and electromigration
+-------------------------------
+
+.. table:: Power of the one die by sign-off (typical corner)
+
+   ===========  ==============  ===========  ===========
+   Grade        Workload power  Target       Idle power
+   ===========  ==============  ===========  ===========
+   135 MHz      61.61 mW        89.5 mW      9.39 mW
+   117.5 MHz    53.83 mW        78.0 mW      8.26 mW
+   ===========  ==============  ===========  ===========
+
+The static drop, with the 486 VDD and 476 VSS feed points of section
+9.2, is 0.618 mV (0.052%, VSS) at 135 MHz and 0.538 mV (0.045%, VSS) at
+117.5 MHz. The checks of section 7 were run with the workload activity of
+each grade's sign-off. The worst supply-grid element stands at 0.125 of its
+105 C limit at 135 MHz and 0.109 at 117.5 MHz (VSS Metal1), and the worst
+clock or signal net at 0.123 and 0.107 (single Via4 cuts of clock nets).
