@@ -684,6 +684,12 @@ own layout, was proved equal to the RTL of release 1.3 in the same way
 as the layout netlist, working tree of run 13S, exit code 0), besides the
 equivalence check of its sign-off.
 
+The routed netlist of the one compact die (release 1.5) is proved by its
+own ``make signoff`` (``equivalence-layout``, which for
+``OUTLINE=compact GRADE=135`` takes the routed netlist by default). In the
+release run, run 14 at commit ``52f99ae``, it gave ``Verdict: EQUIVALENT
+(exit 0)`` with ``scan_en`` held at 0.
+
 With the frozen RTL as the reference, the make step stops before the proof
 and prints the findings ``x MemRead in lublin_cfar`` and ``x Const in
 lublin_cfar``. The netlist with the planted fault shows that the proof can
@@ -735,6 +741,12 @@ another is named, and with ``OUTLINE=compact`` the netlist logs go to
 ``build/verif/release/netlist_compact``. The current RTL and the routed
 netlist of the compact outline give traces equal to those of release 1.3
 in all 13 runs (working tree of run 13S).
+
+The one compact die's ``make signoff`` runs ``make -j 4 release-traces``
+with its routed netlist, whose logs go to
+``build/verif/release/netlist_compact_135``. In run 14 (commit
+``52f99ae``) the current RTL and that netlist gave traces equal to those
+of release 1.3 in all 13 runs (``RELEASE TRACES MATCH``).
 
 14 Load duty of the register banks
 ==================================
