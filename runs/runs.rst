@@ -433,3 +433,13 @@ rows the markers of the kit's decks.
      - 0
      - 1,018,160
      - 14_one_die.rst
+   * - 14
+     - 52f99ae
+     - release 1.5, the one compact die, from a clean checkout: SIGNOFF PASS with release bars in both configurations (31 checks each; 7.407 ns and 8.51 ns), 61.61 mW and 53.83 mW, die 3,697,076 um2; decks: 2 density rules pending (Activ 33.45%); every own check at both grades, equivalence of the routed netlist, release traces and the hand-off read-back against both grades pass; idle 9.39 mW and 8.26 mW
+     - +0.358 (+1.461 at 8.51 ns)
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 1,018,160
+     - 14_one_die.rst
