@@ -2,7 +2,8 @@
 
 Lublin-CFAR is the G0 constant-false-alarm-rate ship detector of a
 spaceborne SAR onboard processor, ported here to IHP SG13G2 in two speed
-grades, 117.5 MHz and 135 MHz. It
+grades, 117.5 MHz and 135 MHz, which since release 1.5 share one compact
+die. It
 takes detected intensity as a 64-bit stream of four 16-bit pixels a beat,
 estimates the G0 clutter of a 544-cell ring around each cell from its first
 two log-cumulants, solves for roughness and scale in four solver lanes, and
@@ -10,61 +11,67 @@ sends a 64-bit detection record for every pixel. Ten SRAM macros hold the
 line store, the column sums and the column delay. A synthesized sky130 build
 of the same RTL is kept as the reference for the record traces.
 
-![Routed layout, compact outline, 117.5 MHz, run 13](runs/13_route_compact.png)
+![Routed layout, one compact die of both grades, run 14](runs/14_route_compact_135.png)
 
-The picture shows release 1.4, the 117.5 MHz block in the compact outline.
-The release 1.3 layouts are in `runs/12_route.png` and
-`runs/12_route_135.png`.
+The picture shows release 1.5, the one compact die (routed DEF
+`7cb9f66affeb9e66`, run 14). The layouts of releases 1.3 and 1.4 are in
+`runs/12_route.png`, `runs/12_route_135.png` and
+`runs/13_route_compact.png`.
 
-**Status: release 1.4, the compact outline, signed off at the owner's
-targets with the die goal met; release 1.3 unchanged.** Release 1.4 lays
-the 117.5 MHz block of release 1.3, from the same synthesized netlist, out
-in a die of 3,697,076 um2, 14.5% smaller (specification, section 10). The
-release run (run 13) cloned commit `77d761a` into an empty build folder
-and ran `make signoff OUTLINE=compact SIGNOFF_ARGS=--release`, which gave
-SIGNOFF PASS under the release bars, with 31 checks passed in both modes at
-the slow, typical and fast corners (frozen, rebuilt and levels not
-applicable). The same make call ran the deck configuration of the outline
-(extra rules clean, the two pending density rules open), every own check,
-the hand-off views and their read-back, the power breakdown and the idle
-power. Its record is `runs/13_compact_outline.rst`. The commits after
-`77d761a` hold documents, the run record, the layout listing and picture
-of the compact outline, and none of them changes a built result. The release 1.3
-configurations (`make signoff`, `GRADE=135`) were rebuilt from a fresh
-clone of `59ad894` after the compact outline's files went in, and every
-stage input, the routed DEF and the routed netlist of both equal those of
-run 12 (run 12R). The sign-off command with `--release` passed again on
-both (31 checks each, the figures of run 12). `signoff lock` passes.
+**Status: release 1.5, one compact die signed off at both grades, 135 MHz
+and 117.5 MHz, at the owner's targets; releases 1.3 and 1.4 unchanged.**
+Release 1.5 lays the 135 MHz block, from the synthesized netlist of
+releases 1.3 and 1.4, out in the compact outline of release 1.4
+(3,697,076 um2) and signs the same routed database off at 7.407 ns and at
+8.51 ns (specification, section 11). The release run (run 14) cloned
+commit `52f99ae` into an empty build folder and ran `make signoff
+OUTLINE=compact GRADE=135 SIGNOFF_ARGS=--release`. The sign-off command
+gave SIGNOFF PASS under the release bars in both configurations,
+`lublin_cfar_compact_135` and `lublin_cfar_compact_135_at_117`, with 31
+checks passed each in both modes at the slow, typical and fast corners
+(frozen, rebuilt and levels not applicable). The same make call ran the
+deck configuration (no marker of the extra rules, and density open only on the two pending rules, global Activ at 33.45% and TopMetal2 at 0%), every own check at both grades, the
+equivalence of the routed netlist, the record traces against release 1.3,
+the hand-off views and their read-back against both configurations, the
+power breakdown and the idle power. Its record is `runs/14_one_die.rst`.
+The commits after `52f99ae` hold documents, the run record and table, the
+layout listing and the README, and none of them changes a built result.
+A fresh clone of `52f99ae` also rebuilt the three layouts of releases 1.3
+and 1.4: every stage input, routed DEF and routed netlist equals those of
+runs 12 and 13. `signoff lock` passes.
 
-The compact outline's figures stand beside those of release 1.3 at
-117.5 MHz below. Release 1.4 figures come from run 13 (`77d761a`) and
-release 1.3 figures from run 12 (`f7ea015`).
+The one die's figures at both grades stand below beside those of release
+1.3 (run 12, commit `f7ea015`, release outline) and release 1.4 (run 13,
+commit `77d761a`, compact outline). The one die's figures come from run 14
+(commit `52f99ae`).
 
-| Figure | Target | Release 1.3, run 12, `f7ea015` | Release 1.4, compact, run 13, `77d761a` |
-|---|---|---|---|
-| Die | at most 4,326,000 / 3,700,000 um2 | 2,275.20 x 1,901.34 um, 4,325,929 um2 | 2,103.36 x 1,757.70 um, 3,697,076 um2 |
-| Utilization, synthesized cells and macros over the core (floorplan check) | 53% start / 59.4% | 50.69% | 59.41% |
-| Utilization after routing, cells and macros over the core | reported | 56.3% | 65.6% |
-| Setup at slow, func | 8.51 ns, 0.26 ns uncertainty, 5% OCV | +1.096 ns | +0.733 ns |
-| Hold at fast, both modes | 0.05 ns uncertainty | +0.047 ns | +0.027 ns |
-| Scan shift, setup at slow | 40 ns | +7.565 ns | +7.479 ns |
-| Power, workload, typical corner | at most 78.0 mW | 52.86 mW | 52.28 mW |
-| Power, idle (configured, stream stopped) | reported | 8.09 mW | 7.84 mW |
-| Static IR drop, each rail | 2.5% | 0.057% | 0.047% (0.56 mV) |
-| Global-route overflow | none | 0 edges at every route | 0 edges at every route |
-| Placed cells, cell area | synthesized at most 66,000 | 49,670, 981,765 um2 | 49,089, 971,149 um2 |
-| Clock skew, clk at slow (sign-off) | reported | 0.119 ns | 0.171 ns |
-| Furthest read-data register from its macro pin (floorplan check) | about 100 um / at most 100 um | 141 um (floorplan check of `59ad894` on run 12's placement, no target) | 97 um |
-| Least SRAM clock lead, slow/typ/fast (clock report) | positive | 0.324 / 0.206 / 0.137 ns | 0.323 / 0.205 / 0.138 ns |
-| Electromigration, worst element of grid and nets | within the 105 C limit | 0.119, 0.089 | 0.093, 0.099 |
-| DRC main rules, LVS | clean | 0 markers, 11 of 11 | 0 markers, 11 of 11 |
-| DRC extra rules and density | clean | 0, density 2 rules pending | 0, density 2 rules pending (Metal2 37.30%) |
-| Record traces, sky130 netlist against SG13G2 routed | identical | 43,008 records match | 43,008 records match |
-| Record traces against release 1.3 (`f7ea015`), every bench run | identical | -- | 13 runs equal on the RTL and on the compact routed netlist (`make release-traces`, run 13S, `f3ec5a0`; the same routed netlist as run 13) |
-| Hand-off read-back | every held row within sign-off's spread | pass | pass, with the chain order checked against the netlist |
+| Figure | Target | One die, 135 MHz, run 14 | One die, 117.5 MHz, run 14 | Release 1.3, 135 MHz, run 12 | Release 1.3, 117.5 MHz, run 12 | Release 1.4, 117.5 MHz, run 13 |
+|---|---|---|---|---|---|---|
+| Die | at most 3,700,000 um2 (one die) | 3,697,076 um2 | the same die | 4,325,929 um2 | 4,325,929 um2 | 3,697,076 um2 |
+| Setup at slow, func (0.26 ns uncertainty, 5% OCV) | met at 7.407 ns and 8.51 ns | +0.358 ns at 7.407 ns | +1.461 ns at 8.51 ns | +0.364 ns | +1.096 ns | +0.733 ns |
+| Hold at fast, both modes | met (0.05 ns uncertainty) | +0.020 ns | +0.020 ns | +0.038 ns | +0.047 ns | +0.027 ns |
+| Scan shift, setup at slow | 40 ns | +7.509 ns | +7.509 ns | +7.552 ns | +7.565 ns | +7.479 ns |
+| Power, workload, typical corner | at most 89.5 mW / 78.0 mW | 61.61 mW (target 89.5) | 53.83 mW (target 78.0) | 59.45 mW | 52.86 mW | 52.28 mW |
+| Power, idle (configured, stream stopped) | reported | 9.39 mW | 8.26 mW | 8.06 mW | 8.09 mW | 7.84 mW |
+| Static drop, worst rail | at most 2.5% | 0.052% (0.62 mV, VSS) | 0.045% (0.54 mV, VSS) | 0.047% | 0.057% | 0.047% |
+| Electromigration, worst grid element / clock or signal net, against the 105 C limit | within limit | 0.125 / 0.123 | 0.109 / 0.107 | 0.106 / 0.105 | 0.119 / 0.089 | 0.093 / 0.099 |
+| Global-route overflow | none at every route | 0 edges at all three routes | the same layout | 0 | 0 | 0 |
+| Placed cells, cell area after routing | reported | 53,692, 1,018,160 um2 | the same | 50,187, 983,802 um2 | 49,670, 981,765 um2 | 49,089, 971,149 um2 |
+| Utilization after routing, cells and macros over the core | reported | 66.9% | the same | -- | 56.3% | 65.6% |
+| Clock skew, clk at slow (sign-off) | reported | 0.166 ns | the same tree | 0.134 ns | 0.119 ns | 0.171 ns |
+| Port register skew, clk at slow | at most 0.5 ns | 0.077 ns | the same | 0.059 ns | 0.035 ns | 0.093 ns |
+| Least SRAM clock lead, slow/typ/fast (clock report) | positive | 0.288 / 0.176 / 0.091 ns | the same tree | 0.361 / 0.226 / 0.148 ns | 0.324 / 0.206 / 0.137 ns | 0.323 / 0.205 / 0.138 ns |
+| Clock gates: least enable setup at slow, hold at fast (124 gates) | met | +2.338 / +0.251 ns | +3.441 / +0.251 ns | +2.528 / +0.270 ns | +3.667 / +0.260 ns | +3.874 / +0.278 ns |
+| Furthest read-data register from its macro pin (floorplan check) | at most 100 um (compact) | 84 um | the same | 161 um (no target) | 141 um (no target) | 97 um |
+| DRC main rules, LVS | clean | 0 markers, 11 of 11 | the same layout | 0, 11 of 11 | 0, 11 of 11 | 0, 11 of 11 |
+| DRC extra rules and density | clean | 0, density 2 rules pending (Activ 33.45%, Metal2 36.54%) | the same layout | 0, density 2 rules pending | 0, density 2 rules pending | 0, density 2 rules pending |
+| Record traces, sky130 netlist against SG13G2 routed | identical | 43,008 records match | the same netlist | 43,008 match | 43,008 match | 43,008 match |
+| Record traces against release 1.3, every bench run | identical | 13 runs equal on the RTL and on the routed netlist | the same netlist | -- (equal to release 1.2) | -- (equal to release 1.2) | 13 runs equal (run 13S, the same routed netlist) |
+| Equivalence of the routed netlist with the RTL | proved | equivalent (in the release run) | the same netlist | -- | -- | equivalent (working tree of run 13S) |
+| Hand-off read-back | every held row within sign-off's spread | pass | pass | pass | pass | pass |
 
-The targets of both releases, both grades and every mode stand below.
-Release 1.3 figures come from run 12 (commit `f7ea015`).
+The targets of release 1.3, both grades and every mode, stand below with
+its figures, from run 12 (commit `f7ea015`).
 
 | Target | Specification | 117.5 MHz | 135 MHz |
 |---|---|---|---|
@@ -99,47 +106,65 @@ hierarchy to run. Sign-off times the whole block at every corner.
 ## Closed and open
 
 Closed: the specification and review table (rows R1 to R10, S1 to S3, L1
-to L10, G1 to G3, P1 to P3 and C1 to C4), the bit-exact model, the
-full-size RTL with four lanes (frozen, with two changes after freeze: one
-for equivalence and live assertions, one for the power recovery), the
+to L10, G1 to G3, P1 to P3, C1 to C4 and D1 to D5), the bit-exact model,
+the full-size RTL with four lanes (frozen, with two changes after freeze:
+one for equivalence and live assertions, one for the power recovery), the
 bench with twelve sign-off runs and a 512-row run, synthesis, the fixed
 release floorplan and the compact floorplan with its own targets, the
-placed area budget, grid, scan, the planned SRAM clock branch, the read-data
-registers held to their pins in the compact outline, the 124 clock gates
-and their placement, metal fill, the sign-off command's pass on both grades
-and on the compact outline, equivalence with the RTL's unknown values free,
-the scan shift and four-state reset simulations, the trace comparisons with
-the sky130 build and with releases 1.2 and 1.3, the clock report with its
-gate rows, the power breakdown and load duties, the utilization breakdown,
-the shared-RTL check, electromigration of the grid and the clock and
-signal nets, and the hand-off views and their read-back of all three
-configurations. Every configuration routes with no global-route overflow
-at any route.
+placed area budget, grid, scan, the planned SRAM clock branch, the
+read-data registers held to their pins in the compact outline, the 124
+clock gates and their placement, metal fill, the sign-off command's pass
+on both grades of release 1.3, on the compact outline of release 1.4 and
+on the one compact die at both grades, the loss of the compact layout
+traced class by class (`runs/14_one_die.rst`, section 1), equivalence with
+the RTL's unknown values free, the scan shift and four-state reset
+simulations, the trace comparisons with the sky130 build and with releases
+1.2 and 1.3, the side-by-side bench of survivor 103 (`make side-by-side`,
+outside CI), the clock report with its gate rows, the power breakdown and
+load duties, the utilization breakdown, the shared-RTL check,
+electromigration of the grid and the clock and signal nets, and the
+hand-off views and their read-back of all four layouts. Every
+configuration routes with no global-route overflow at any route.
 
 Open or not checked:
 - Two density rules of the deck configurations fail and are listed in
   `signoff/pending` with their cause: global Activ (32.60% of 35% in run
-  12, 33.23% in the compact outline, filled at chip level) and TopMetal2
-  (0%, left empty for the chip grid). The compact outline does not raise
-  Activ to the 35% minimum, so the Activ row still covers all three
-  configurations.
+  12, 33.23% in the compact outline, 33.45% in the one die, filled at
+  chip level) and TopMetal2 (0%, left empty for the chip grid). The
+  compact layouts do not raise Activ to the 35% minimum, so the Activ row
+  still covers every configuration.
 - Survivor 103 of the sign-off mutant check (one of 20 control mutants,
   within the bar): `beat_guard_active` in the intake held at 1. It
   changes the guard update of the 8 beats of groups 0 and 1 of row 0
   only, which writes back the word it read, and the changed sums reach
   only values that are discarded or carry no valid bit (verification,
-  section 10). A side-by-side simulation of the clean and mutated RTL over
-  about 4.5 million records found no port difference. No directed run can
-  catch it, so no extra bench was added, and the mutant check still
-  counts it as a survivor. The simulation was a scratch copy and is not in
-  the repository.
+  section 10). The side-by-side bench, kept in the repository, ran the
+  clean and the mutated RTL at commit `348a80c` over 12 seeds, 9,599,988
+  cycles and 2,126,830 records with no port difference. No directed run
+  can catch it, so no extra bench was added, and the mutant check still
+  counts it as a survivor.
+- The one die hands off sign-off's nominal extraction, which leaves out
+  the metal fill, because the layout flow's own extraction with fill read
+  back 0.022 ns above sign-off's spread at slow setup. Why the flow's
+  extraction puts a gated read register's clock 0.016 ns later was not
+  traced (integration notes, section 10.1).
+- The one die's hold slack is +0.020 ns at the fast corner in both modes,
+  the least of the four layouts (release 1.3: +0.047 and +0.038 ns,
+  release 1.4: +0.027 ns), on a scan path into a line-store read
+  register. Its SRAM clock lead is the least of the four layouts too
+  (0.288 ns at slow, 0.091 ns at fast), and why the tree gave less lead
+  than in run 13 was not traced.
+- The power targets of the one die (89.5 mW and 78.0 mW) are not in the
+  locked limits, so sign-off does not judge them; its figures (61.61 and
+  53.83 mW) stand beside them here.
+- Trial 14C left three global-route edges over after the repair in one
+  run and two in its repeat; the difference was not traced, and 14C was
+  not kept.
 - The read-data registers of release 1.3 stand up to 141 um (117.5 MHz)
   and 161 um (135 MHz) from the column delay's pins, over the about
   100 um of the plan. Their timing passes, and release 1.3 stays as it is.
   The floorplan check reports the figure for the release outline without a
   target.
-- The hold slack of the compact outline is +0.027 ns at the fast corner
-  in both modes, against +0.047 ns in release 1.3.
 - The process specification gives its electromigration limits at 105 C
   only. The checks keep them, and the margin at 125 C rests on an estimate
   with an assumed activation energy (integration notes, section 7).
@@ -159,13 +184,13 @@ Open or not checked:
   configuration had violations left to mend after routing.
 - The strict antenna deck of the machine's notes was not run on any
   configuration.
-- The deck configurations and own checks were not run again on the
-  rebuilt release 1.3 layouts of run 12R, whose DEFs equal run 12's; only
-  the sign-off command was.
-- No compact layout of the 135 MHz grade was made, as the plan keeps that
-  grade on the release outline.
-- Both grades and the compact outline share the netlist synthesized
-  against 8.51 ns.
+- The layouts of releases 1.3 and 1.4 rebuilt at `52f99ae` were compared
+  by stage inputs, routed DEF and netlist only; the sign-off command with
+  `--release` passed on them at `fe42e46`, and their deck configurations
+  and own checks were not run again.
+- All layouts share the netlist synthesized against 8.51 ns; no netlist
+  was synthesized against 7.407 ns, as no path class pointed at synthesis
+  structure.
 
 ## Building
 
@@ -178,12 +203,15 @@ hand as a link to a scratch folder, or left to be made as a plain folder.
 | Command | Result |
 |---|---|
 | `make synth`, `make synth-sky130` | SG13G2 netlist, sky130 reference netlist |
-| `make place`, `make finish` | layout through placement, through GDS, in `build/flow/` (`GRADE=135`: `build/flow_135/`, `OUTLINE=compact`: `build/flow_compact/`) |
+| `make place`, `make finish` | layout through placement, through GDS, in `build/flow/` (`GRADE=135`: `build/flow_135/`, `OUTLINE=compact`: `build/flow_compact/`, `OUTLINE=compact GRADE=135`: the one die in `build/flow_compact_135/`) |
 | `make eco` | a repair and reroute round on the routed database |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of both modes in `build/handoff/` |
 | `make handoff-check` | every hand-off view read back and compared |
 | `make signoff` | layout, sign-off command, extra-rule and density DRC, own checks, hand-off views and their read-back |
-| `make signoff SIGNOFF_ARGS=--release` | the same with the release bars; every target takes `GRADE=135` for the 135 MHz grade and `OUTLINE=compact` for the compact outline |
+| `make signoff SIGNOFF_ARGS=--release` | the same with the release bars; every target takes `GRADE=135` for the 135 MHz grade and `OUTLINE=compact` for the compact outline; with both, the one die's `make signoff` signs off both grades and also runs the equivalence of the routed netlist and `release-traces` |
+| `make AT=117 ...` | for the one die, the sign-off, clock report, electromigration, power and read-back targets at 117.5 MHz on the same database |
+| `make class-slack` | worst path of each class at a given period, split into clock, cell and wire delay (`CLASS_DEF`, `CLASS_SPEF`, `CLASS_PERIOD`, `CLASS_OTHER`) |
+| `make -j 4 side-by-side` | survivor 103 simulated beside the unchanged RTL, 12 seeds, outside CI |
 | `make own-checks` | floorplan, shared RTL, scan shift, reset, traces, clock report, utilization, electromigration |
 | `make fill-cost` | slack lost to metal fill by path class |
 | `make grade-files` | writes the 135 MHz constraints and design description from the 117.5 MHz ones |
@@ -202,6 +230,7 @@ hand as a link to a scratch folder, or left to be made as a plain folder.
 - [doc/integration.rst](doc/integration.rst): pins, supplies, clocks, scan, tied macro pins, hand-off views
 - [doc/layout_listing.rst](doc/layout_listing.rst): every pin, strap and chain of the release 1.3 layout (generated)
 - [doc/layout_listing_compact.rst](doc/layout_listing_compact.rst): the same for the compact outline (generated)
+- [doc/layout_listing_compact_135.rst](doc/layout_listing_compact_135.rst): the same for the one compact die (generated)
 - [doc/verification.rst](doc/verification.rst): testbench, runs and own checks
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
 - [runs/runs.rst](runs/runs.rst): layout and sign-off runs
