@@ -687,8 +687,8 @@ equivalence check of its sign-off.
 The routed netlist of the one compact die (release 1.5) is proved by its
 own ``make signoff`` (``equivalence-layout``, which for
 ``OUTLINE=compact GRADE=135`` takes the routed netlist by default). In the
-release run, run 14 at commit ``52f99ae``, it gave ``Verdict: EQUIVALENT
-(exit 0)`` with ``scan_en`` held at 0.
+release run, run 14 at commit ``52f99ae``, it was proved equivalent (exit code 0)
+with ``scan_en`` held at 0.
 
 With the frozen RTL as the reference, the make step stops before the proof
 and prints the findings ``x MemRead in lublin_cfar`` and ``x Const in

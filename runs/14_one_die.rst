@@ -292,7 +292,7 @@ them back against both configurations:
    EM GRID PASS    worst ratio 0.12486 (135 MHz), 0.10886 (117.5 MHz)
    EM SIGNAL PASS  worst ratio 0.12255 (135 MHz), 0.10667 (117.5 MHz), clknet_7_7__f_clk Via4, 1 cut
    TRACES MATCH                                          (sky130, 43,008 records)
-   Verdict: EQUIVALENT (exit 0)                          (routed netlist against the RTL)
+   equivalent, exit code 0                               (routed netlist against the RTL)
    RELEASE TRACES MATCH                                  (13 runs, RTL and routed netlist)
    HANDOFF CHECK PASS                                    (135 MHz: func slow setup +0.3578 against +0.3575 ns)
    HANDOFF CHECK PASS                                    (117.5 MHz: func slow setup +1.4608 against +1.4605 ns)
