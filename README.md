@@ -30,12 +30,14 @@ gave SIGNOFF PASS under the release bars in both configurations,
 `lublin_cfar_compact_135` and `lublin_cfar_compact_135_at_117`, with 31
 checks passed each in both modes at the slow, typical and fast corners
 (frozen, rebuilt and levels not applicable). The same make call ran the
-deck configuration (no marker of the extra rules, and density open only on the two pending rules, global Activ at 33.45% and TopMetal2 at 0%), every own check at both grades, the
-equivalence of the routed netlist, the record traces against release 1.3,
+deck configuration (no marker of the extra rules, and density open only
+on the two pending rules, global Activ at 33.45% and TopMetal2 at 0%),
+every own check at both grades, the equivalence of the routed netlist, the record traces against release 1.3,
 the hand-off views and their read-back against both configurations, the
 power breakdown and the idle power. Its record is `runs/14_one_die.rst`.
 The commits after `52f99ae` hold documents, the run record and table, the
-layout listing and the README, and none of them changes a built result.
+layout listing, the README and the one die's density figure in the reason
+of the pending Activ row, and none of them changes a built result.
 A fresh clone of `52f99ae` also rebuilt the three layouts of releases 1.3
 and 1.4: every stage input, routed DEF and routed netlist equals those of
 runs 12 and 13. `signoff lock` passes.
