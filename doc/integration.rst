@@ -129,6 +129,9 @@ budget of 10 ns, a quarter of the 40 ns period.
    ``scan_out[8]``                                               ``ring_clk``  --       12.5 ns
    ============================================================  ============  =======  =======
 
+The scan ports' functional budgets of 2.13 ns are a quarter of the
+8.51 ns period; at 135 MHz they are a quarter of 7.407 ns, 1.85 ns.
+
 ``rec_ready`` is the one stream input without a pin flip-flop. It loads
 the output register directly, and its path is timed with the 3.4 ns
 budget above. The reset pins are asynchronous and have no budget.
@@ -667,9 +670,13 @@ those of the compact outline, and only its chains differ.
    ``lublin_cfar_shift.sdc``     scan shift of both chips, 40 ns                     ``flow/constraints/lublin_cfar_shift.sdc``
    ============================  ==================================================  =========================================
 
-The port budgets in ns, the uncertainty and the derates are the same in
-both functional files, so the clock-to-output and setup and hold arcs of
-the timing models serve both grades. The models are written from the
+The pixel, record and ring budgets in ns, the uncertainty and the
+derates are the same in both functional files. The functional budget of
+``scan_in[7:0]``, ``scan_en``, ``test_mode`` and ``scan_out[7:0]`` is a
+quarter of the core period, as in release 1.3: 2.13 ns at 117.5 MHz and
+1.85 ns at 135 MHz (section 3.2). The
+clock-to-output and setup and hold arcs of the timing models do not
+depend on these budgets and serve both grades. The models are written from the
 135 MHz constraints. Only the bounds of ``rst_n`` and ``ring_rst_n`` in
 the models follow the period, and the chip does not time these pins by
 the models (section 6.3). The read-back of section 6.4 runs once against

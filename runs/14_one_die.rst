@@ -214,7 +214,7 @@ passed.
 ======================
 
 A fresh clone of ``fe42e46``, with the one die's configuration in,
-rebuilt the three release layouts from an empty build folder. Each
+rebuilt the three release layouts from an empty build folder (14X). Each
 routed DEF and netlist equals that of its run:
 
 .. code-block:: text
@@ -238,7 +238,7 @@ The sign-off command passed on all three with ``--release``:
      power_mw=52.284 setup_slack_ns=0.73278 hold_slack_ns=0.027354
 
 At the release commit ``52f99ae`` a second fresh clone rebuilt the three
-layouts again from an empty build folder. The routed DEFs and netlists are
+layouts again from an empty build folder (14Y). The routed DEFs and netlists are
 the same three pairs as above, and all 30 stage input stamps of the three
 layouts equal those of ``77d761a``. The sign-off command was not run
 again on them at this commit.
@@ -377,4 +377,11 @@ sign-off on its placement in it.
   ``--release`` passed on them at ``fe42e46`` (section 4), and their deck
   configurations and own checks were not run again.
 - No netlist was synthesized against 7.407 ns, as no class asked for one.
+- Hold is met at +0.020 ns at the fast corner, the least margin of the
+  four layouts (release 1.3: +0.047 and +0.038 ns, release 1.4:
+  +0.027 ns).
+- The power targets (89.5 and 78.0 mW) are outside the locked limits, so
+  sign-off does not judge them; the README sets its figures beside them.
+- Survivor 103 still counts as a survivor of the mutant check; the
+  side-by-side bench found no port difference (verification, section 10).
 

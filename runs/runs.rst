@@ -433,6 +433,26 @@ rows the markers of the kit's decks.
      - 0
      - 1,018,160
      - 14_one_die.rst
+   * - 14X
+     - fe42e46
+     - fresh clone: the three layouts of releases 1.3 and 1.4 rebuilt, DEFs and netlists equal runs 12 and 13; sign-off with --release PASS on all three (31 checks each, figures of runs 12 and 13)
+     - +1.096 / +0.364 / +0.733
+     - 0
+     - +0.047 / +0.038 / +0.027
+     - 0
+     - 0
+     - 981,765 / 983,802 / 971,149
+     - 14_one_die.rst
+   * - 14Y
+     - 52f99ae
+     - fresh clone at the release commit of 1.5: the three layouts rebuilt, DEFs and netlists equal runs 12 and 13, all 30 stage input stamps equal 77d761a; sign-off not run again
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - equal to 14X
+     - 14_one_die.rst
    * - 14
      - 52f99ae
      - release 1.5, the one compact die, from a clean checkout: SIGNOFF PASS with release bars in both configurations (31 checks each; 7.407 ns and 8.51 ns), 61.61 mW and 53.83 mW, die 3,697,076 um2; decks: 2 density rules pending (Activ 33.45%); every own check at both grades, equivalence of the routed netlist, release traces and the hand-off read-back against both grades pass; idle 9.39 mW and 8.26 mW

@@ -39,8 +39,10 @@ The commits after `52f99ae` hold documents, the run record and table, the
 layout listing, the README and the one die's density figure in the reason
 of the pending Activ row, and none of them changes a built result.
 A fresh clone of `52f99ae` also rebuilt the three layouts of releases 1.3
-and 1.4: every stage input, routed DEF and routed netlist equals those of
-runs 12 and 13. `signoff lock` passes.
+and 1.4 (run 14Y): every stage input, routed DEF and routed netlist equals
+those of runs 12 and 13, and the sign-off command with `--release` passed
+on the same three layouts rebuilt at `fe42e46` (run 14X). `signoff lock`
+passes.
 
 The one die's figures at both grades stand below beside those of release
 1.3 (run 12, commit `f7ea015`, release outline) and release 1.4 (run 13,
@@ -162,6 +164,9 @@ Open or not checked:
 - Trial 14C left three global-route edges over after the repair in one
   run and two in its repeat; the difference was not traced, and 14C was
   not kept.
+- The one die holds 3,505 more placed cells than release 1.3's 135 MHz
+  layout; how they split by kind is not known, since the utilization
+  breakdown of run 12 at 135 MHz was not written.
 - The read-data registers of release 1.3 stand up to 141 um (117.5 MHz)
   and 161 um (135 MHz) from the column delay's pins, over the about
   100 um of the plan. Their timing passes, and release 1.3 stays as it is.
@@ -186,10 +191,10 @@ Open or not checked:
   configuration had violations left to mend after routing.
 - The strict antenna deck of the machine's notes was not run on any
   configuration.
-- The layouts of releases 1.3 and 1.4 rebuilt at `52f99ae` were compared
-  by stage inputs, routed DEF and netlist only; the sign-off command with
-  `--release` passed on them at `fe42e46`, and their deck configurations
-  and own checks were not run again.
+- The layouts of releases 1.3 and 1.4 rebuilt at `52f99ae` (run 14Y) were
+  compared by stage inputs, routed DEF and netlist only; the sign-off
+  command with `--release` passed on them at `fe42e46` (run 14X), and
+  their deck configurations and own checks were not run again.
 - All layouts share the netlist synthesized against 8.51 ns; no netlist
   was synthesized against 7.407 ns, as no path class pointed at synthesis
   structure.
