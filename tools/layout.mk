@@ -177,6 +177,35 @@ fill-cost: $(LAYOUT_RESULTS)/6_final.odb
 	cat $(LAYOUT_REPORTS)/fill_cost.txt
 
 # =============================================================================
+# Hold path trace
+# =============================================================================
+
+# One hold path at the fast corner, with the clock buffers of its launch and
+# capture clocks, as the flow saw it after global route (HOLD_TRACE_VIEW=grt),
+# on its own extraction after routing (final), or as sign-off timed it
+# (signoff). The global-route view takes the flow's wire estimates: the one
+# die's scaled layer values, or the platform's.
+HOLD_TRACE_FROM   ?= scan_in[5]
+HOLD_TRACE_VIEW   ?= final
+HOLD_TRACE_OUTPUT ?= build/timing/hold_trace$(CONFIG_SUFFIX)_$(HOLD_TRACE_VIEW).rpt
+HOLD_TRACE_SCALES := $(if $(ONE_DIE),$(shell awk '/^ifeq .*compact135/{f=1} f && /LAYER_CAP_SCALE_/{print $$2 "=" $$4} f && /^endif/{exit}' flow/config.mk))
+HOLD_TRACE_RC     := $(if $(ONE_DIE),$(CURDIR)/flow/layer_rc.tcl,$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl)
+
+.PHONY: hold-trace
+hold-trace:
+	@$(if $(ONE_DIE),$(if $(word 2,$(HOLD_TRACE_SCALES)),,echo "no layer scales of the one die in flow/config.mk" >&2; exit 1))
+	@mkdir -p $(dir $(HOLD_TRACE_OUTPUT))
+	$(HOLD_TRACE_SCALES) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HOLD_TRACE_RC=$(HOLD_TRACE_RC) \
+	  HOLD_TRACE_VIEW=$(HOLD_TRACE_VIEW) HOLD_TRACE_FROM='$(HOLD_TRACE_FROM)' \
+	  HOLD_TRACE_RESULTS=$(LAYOUT_RESULTS) HOLD_TRACE_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	  HOLD_TRACE_LEFS="$(EM_TECH_LEF) $(LAYOUT_LEFS)" \
+	  HOLD_TRACE_SLOW_LIBERTY="$(call FILL_COST_LIBS,slow_1p08V_125C)" \
+	  HOLD_TRACE_FAST_LIBERTY="$(call FILL_COST_LIBS,fast_1p32V_m40C)" \
+	  $(LAYOUT_EXE) -no_init -threads 4 -exit scripts/hold_trace.tcl > $(HOLD_TRACE_OUTPUT) 2>&1 \
+	  || { tail -n 5 $(HOLD_TRACE_OUTPUT); exit 1; }
+	grep '^HOLD ' $(HOLD_TRACE_OUTPUT)
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
