@@ -9,8 +9,10 @@ section 11). The synthesized netlist is that of runs 12 and 13 (39,003
 cells). This record covers the loss of the compact layout against release
 1.3 (section 1), the placement and global-route trials 14A to 14G
 (section 2), the working-tree sign-off of the kept layout, 14R
-(section 3), the rebuild of releases 1.3 and 1.4 (section 4) and the
-release of the one die from one commit (section 5).
+(section 3), the rebuild of releases 1.3 and 1.4 (section 4), the
+release of the one die from one commit (section 5), and the repeat of the
+release run with the traces of hold, SRAM clock lead and placed cells
+(run 14Z, section 7).
 
 1 Loss of the compact layout
 ============================
@@ -348,6 +350,9 @@ The own checks that changed for the one die were each seen to fail:
    HANDOFF CHECK FAIL, 1 faults
    make AT=117 on any layout but the one die:
    Makefile:52: *** AT=117 is given only with OUTLINE=compact GRADE=135.  Stop.
+   hold trace from a port that does not exist, and on a sign-off folder that is missing (14Z):
+   Error: hold_trace.tcl, 96 no hold path from no_such_port
+   Error: hold_trace.tcl, 72 missing file: build/signoff/none/parasitics/fast_1p32V_m40C.spef
 
 The side-by-side bench of survivor 103 was seen to fail on an observable
 mutant of the same register and on runs too short to reach the mutant
@@ -355,7 +360,142 @@ mutant of the same register and on runs too short to reach the mutant
 with an empty home folder (16 min 54 s), with the one die's early
 sign-off on its placement in it.
 
-7 Open, not run or not checked
+7 Traces after the release (run 14Z)
+====================================
+
+Run 14Z cloned ``b136cb4``, whose built inputs equal those of the release
+commit ``52f99ae``, into an empty build folder and ran the release call
+again (``make signoff OUTLINE=compact GRADE=135 SIGNOFF_ARGS=--release``,
+156 minutes). The routed DEF (``7cb9f66affeb9e66``) and netlist
+(``d499188a25b62298``) equal those of run 14, and so do every figure of
+section 5: SIGNOFF PASS in both configurations with 31 checks each and the
+record 17 of 17, the decks open on the two pending density rows only,
+every own check, the equivalence of the routed netlist, the release
+traces and the hand-off read-back at both grades, idle power 9.39 and
+8.26 mW. Its timing views of the hand-off were written one corner a
+session: the first row of the rise-delay table of ``rec_valid`` from the
+clock reads 0.94 to 1.48 ns in the fast view and 2.11 to 3.42 ns in the
+slow view. A second fresh clone
+rebuilt release 1.3 at 135 MHz (DEF ``968b9a0ee4c9f95d``, netlist
+``ca318b612b903493``) and release 1.4 (DEF ``f7f7437d8660f9f0``), both
+equal to runs 12 and 13, for the three traces below; sign-off timed the
+rebuilt release 1.4 layout once more with ``--only timing`` (setup
++0.733 ns, hold +0.027 ns, as in run 13).
+
+7.1 Hold at the fast corner
+---------------------------
+
+``make hold-trace`` (``scripts/hold_trace.tcl``) reports the hold path from
+``scan_in[5]`` in three views: the flow after global route on its wire
+estimates, the flow after routing on its own extraction, and sign-off's
+fast extraction with its resolved constraints. Its sign-off view of the
+one die gives +0.0200 ns against sign-off's +0.0199 ns (it reads the kit's
+macro views, where sign-off reads its own copies). In both layouts the
+path ends at the scan input of ``read_data[0]`` of line store 3, the first
+register of chain 5, and its minimum input delay of 0 ns counts from the
+clock of a register at the mean arrival (the reference, resolved in each
+view's own session).
+
+.. table:: Hold path from scan_in[5] at the fast corner (ns)
+
+   ==========================  =========  =========  =======  =========  =======
+   View                        Reference  Capture    Gap      Data path  Slack
+                               clock      clock
+   ==========================  =========  =========  =======  =========  =======
+   Run 13, after global route  0.700      0.779      0.079    0.169      +0.131
+   Run 13, after routing       0.777      0.915      0.138    0.169      +0.071
+   Run 13, sign-off            0.730      0.852      0.122    0.152      +0.071
+   Run 14, after global route  0.676      0.728      0.053    0.086      +0.083
+   Run 14, after routing       0.734      0.844      0.110    0.080      +0.018
+   Run 14, sign-off            0.695      0.795      0.100    0.073      +0.020
+   ==========================  =========  =========  =======  =========  =======
+
+In both layouts the capture clock moves 0.04 to 0.06 ns further behind
+the reference from the global-route estimate to the extracted wires. Run
+13's path carries two hold buffers that the flow's repair inserted
+(``hold18378`` and ``hold18839``, 0.089 ns at sign-off), so it keeps
++0.071 ns. The one die's path has none: after global route the flow saw
++0.083 ns, above its hold margin of 0.05 ns, and the extracted wires then
+took 0.063 ns. Most of it is one net of the tree on the capture side,
+``clknet_6_2_0_clk``, a ``sg13g2_buf_16`` driving three tree buffers over
+1,346 um of routed wire (909 um on TopMetal1, 428 um on Metal5, 5 um on
+Metal4). Its load is 177 fF in the flow's estimate and 265 fF on the flow's
+extraction, and the wire delay to its far sink, ``clkbuf_7_2__f_clk``,
+grows from 0.016 to 0.051 ns, with the slew there from 0.048 to 0.106 ns.
+The flow's hold margin of 0.05 ns is thus smaller than the estimate's
+error on this path. Why the estimate of this net falls a third short of
+its extraction was not traced; the platform's layer settings give no
+value for TopMetal1, which carries most of it.
+
+7.2 SRAM clock lead
+-------------------
+
+The clock report (the same script for both, at three corners) of the
+rebuilt release 1.4 layout and of 14Z:
+
+.. table:: Macro clock and earliest read register at the slow corner (ns)
+
+   ==============  ==============  ==============  ==============  ==============  ========  ========
+   Macro           Clock, run 13   Clock, run 14   Register,       Register,       Lead,     Lead,
+                                                   run 13          run 14          run 13    run 14
+   ==============  ==============  ==============  ==============  ==============  ========  ========
+   guard sums      1.385           1.292           1.752           1.585           0.367     0.293
+   window sums     1.323           1.296           1.743           1.588           0.420     0.292
+   line store 0    1.361           1.308           1.751           1.629           0.390     0.321
+   line store 1    1.347           1.290           1.793           1.681           0.445     0.391
+   line store 2    1.347           1.289           1.762           1.680           0.415     0.391
+   line store 3    1.440           1.343           1.774           1.638           0.334     0.295
+   line store 4    1.447           1.342           1.769           1.641           0.323     0.299
+   line store 5    1.388           1.205           1.723           1.560           0.334     0.355
+   line store 6    1.393           1.215           1.753           1.594           0.360     0.379
+   column delay    1.324           1.297           1.733           1.585           0.410     0.288
+   ==============  ==============  ==============  ==============  ==============  ========  ========
+
+The one die's register tree is shorter: its sinks of ``clk`` arrive at
+1.546, 1.696 and 1.880 ns (least, mean, most) at the slow corner, against
+1.666, 1.847 and 1.991 ns in run 13. The earliest read register of each
+macro came 0.08 to 0.17 ns earlier with it, but the macro clock pins of
+the column-sum macros, the column delay and line stores 0 to 2 came only
+0.03 to 0.06 ns earlier, so their lead shrank; the column delay lost most
+(0.410 to 0.288 ns: its clock 0.027 ns earlier, its read register
+0.148 ns earlier). The least lead at the fast corner, 0.091 ns on line
+store 0, shrank the same way (clock 0.642 to 0.634 ns, register 0.805 to
+0.725 ns). The latency target of the macro pins is the same 0.5 ns in both
+layouts. Why the tree builder kept these macro pins late when the
+register tree came earlier was not traced.
+
+7.3 Placed cells against release 1.3 at 135 MHz
+-----------------------------------------------
+
+``make utilization`` on the rebuilt release 1.3 layout at 135 MHz and on
+14Z splits the one die's 3,505 extra cells by kind:
+
+.. table:: Utilization breakdown, release 1.3 at 135 MHz (run 12, rebuilt) and the one die (14Z)
+
+   ============================  ==========  ==========  ==========  ============  ============
+   Kind                          Cells,      Cells,      Difference  Area um2,     Area um2,
+                                 run 12      run 14                  run 12        run 14
+   ============================  ==========  ==========  ==========  ============  ============
+   removed by repair             -823        -2,817      -1,994      -5,993.0      -26,488.4
+   scan enable buffers           1,066       1,057       -9          7,780.1       7,740.2
+   ties, register pins           1,178       1,188       +10         8,549.5       8,622.0
+   clock tree                    2,254       2,225       -29         34,052.7      34,453.6
+   setup and slew repair         5,842       7,325       +1,483      44,500.0      56,729.0
+   setup repair, rebuilt logic   283         4,294       +4,011      2,919.4       41,812.8
+   resizing                      0           0           0           1,086.8       3,300.4
+   hold repair                   301         336         +35         3,202.4       3,822.9
+   antenna diodes                2           0           -2          10.9          0.0
+   routed, without fill          50,187      53,692      +3,505      983,802.2     1,018,159.6
+   ============================  ==========  ==========  ==========  ============  ============
+
+The synthesized netlist, the removed synthesis buffers, the macro ties and
+the port buffers are the same in both. The difference is the repair
+against 7.407 ns on the compact outline's longer wires: logic rebuilt by
+the setup repair (4,011 more new cells for 1,994 more removed ones,
++18,398 um2 net) and 1,483 more buffers and sized cells of the setup and
+slew repair (+12,229 um2).
+
+8 Open, not run or not checked
 ==============================
 
 - ``make eco``: nothing was left to mend after routing.
@@ -366,12 +506,11 @@ sign-off on its placement in it.
 - The one die hands off sign-off's nominal extraction, which leaves out
   metal fill. Why the layout flow's extraction put the gated read
   register's clock 0.016 ns later was not traced.
-- Why the one die's tree gives the SRAM macros less lead than run 13's
-  (0.288 against 0.323 ns at slow), and why 14C left three edges in one
-  run and two in its repeat, were not traced.
-- The class split of the 3,505 cells that the one die holds over release
-  1.3's 135 MHz layout: the utilization breakdown of run 12 at 135 MHz
-  was not written.
+- The one die's SRAM clock lead is smaller than run 13's because its
+  read registers came earlier with a shorter register tree while the
+  macro clock pins did not (section 7.2); why the tree builder kept the
+  macro pins late was not traced. Why 14C left three edges in one run and
+  two in its repeat was not traced.
 - The layouts of releases 1.3 and 1.4 rebuilt at ``52f99ae`` were compared
   by stage inputs, routed DEF and netlist; the sign-off command with
   ``--release`` passed on them at ``fe42e46`` (section 4), and their deck
@@ -379,7 +518,11 @@ sign-off on its placement in it.
 - No netlist was synthesized against 7.407 ns, as no class asked for one.
 - Hold is met at +0.020 ns at the fast corner, the least margin of the
   four layouts (release 1.3: +0.047 and +0.038 ns, release 1.4:
-  +0.027 ns).
+  +0.027 ns). Its path got no hold buffer, since the flow saw +0.083 ns
+  after global route, and one long clock net of the capture side
+  extracted a third heavier than its estimate (section 7.1): the flow's
+  hold margin of 0.05 ns is smaller than the estimate's error there, and
+  why the estimate falls short on that net was not traced.
 - The power targets (89.5 and 78.0 mW) are outside the locked limits, so
   sign-off does not judge them; the README sets its figures beside them.
 - Survivor 103 still counts as a survivor of the mutant check; the

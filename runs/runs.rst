@@ -463,3 +463,13 @@ rows the markers of the kit's decks.
      - 0
      - 1,018,160
      - 14_one_die.rst
+   * - 14Z
+     - b136cb4
+     - release call repeated from a fresh clone into an empty build folder: routed DEF and netlist equal run 14, SIGNOFF PASS with release bars in both configurations, decks, own checks, equivalence, release traces and read-back as in run 14; release 1.3 at 135 MHz and release 1.4 rebuilt equal to runs 12 and 13 for the traces of hold (make hold-trace), SRAM clock lead and placed cells (make utilization)
+     - +0.358 (+1.461 at 8.51 ns)
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 1,018,160
+     - 14_one_die.rst

@@ -36,8 +36,11 @@ every own check at both grades, the equivalence of the routed netlist, the recor
 the hand-off views and their read-back against both configurations, the
 power breakdown and the idle power. Its record is `runs/14_one_die.rst`.
 The commits after `52f99ae` hold documents, the run record and table, the
-layout listing, the README and the one die's density figure in the reason
-of the pending Activ row, and none of them changes a built result.
+layout listing, the README, the one die's density figure in the reason
+of the pending Activ row, and the hold path trace (`make hold-trace`),
+and none of them changes a built result. A fresh clone of `b136cb4`
+repeated the release call into an empty build folder (run 14Z), with the
+same routed DEF and netlist and every figure of run 14 again.
 A fresh clone of `52f99ae` also rebuilt the three layouts of releases 1.3
 and 1.4 (run 14Y): every stage input, routed DEF and routed netlist equals
 those of runs 12 and 13, and the sign-off command with `--release` passed
@@ -127,7 +130,10 @@ simulations, the trace comparisons with the sky130 build and with releases
 outside CI), the clock report with its gate rows, the power breakdown and
 load duties, the utilization breakdown, the shared-RTL check,
 electromigration of the grid and the clock and signal nets, and the
-hand-off views and their read-back of all four layouts. Every
+hand-off views and their read-back of all four layouts, and the one
+die's 3,505 extra placed cells split by kind against release 1.3 at
+135 MHz (`runs/14_one_die.rst`, section 7.3: rebuilt logic and buffers of
+the setup repair against 7.407 ns). Every
 configuration routes with no global-route overflow at any route.
 
 Open or not checked:
@@ -154,19 +160,25 @@ Open or not checked:
   traced (integration notes, section 10.1).
 - The one die's hold slack is +0.020 ns at the fast corner in both modes,
   the least of the four layouts (release 1.3: +0.047 and +0.038 ns,
-  release 1.4: +0.027 ns), on a scan path into a line-store read
-  register. Its SRAM clock lead is the least of the four layouts too
-  (0.288 ns at slow, 0.091 ns at fast), and why the tree gave less lead
-  than in run 13 was not traced.
+  release 1.4: +0.027 ns), on the scan path from `scan_in[5]` into a
+  line-store read register. That path got no hold buffer: the flow saw
+  +0.083 ns after global route, above its 0.05 ns margin, and one long
+  clock net on the capture side extracted a third heavier than its
+  estimate (`make hold-trace`, `runs/14_one_die.rst`, section 7.1). The
+  flow's hold margin is thus smaller than its estimate's error there, and
+  why the estimate falls short on that net was not traced.
+- The one die's SRAM clock lead is the least of the four layouts (0.288 ns
+  at slow, 0.091 ns at fast): its read registers came 0.08 to 0.17 ns
+  earlier with a shorter register tree than run 13's, and the macro clock
+  pins of the column sums, the column delay and line stores 0 to 2 only
+  0.03 to 0.06 ns earlier (section 7.2). Why the tree builder kept those
+  macro pins late was not traced.
 - The power targets of the one die (89.5 mW and 78.0 mW) are not in the
   locked limits, so sign-off does not judge them; its figures (61.61 and
   53.83 mW) stand beside them here.
 - Trial 14C left three global-route edges over after the repair in one
   run and two in its repeat; the difference was not traced, and 14C was
   not kept.
-- The one die holds 3,505 more placed cells than release 1.3's 135 MHz
-  layout; how they split by kind is not known, since the utilization
-  breakdown of run 12 at 135 MHz was not written.
 - The read-data registers of release 1.3 stand up to 141 um (117.5 MHz)
   and 161 um (135 MHz) from the column delay's pins, over the about
   100 um of the plan. Their timing passes, and release 1.3 stays as it is.
@@ -221,6 +233,7 @@ hand as a link to a scratch folder, or left to be made as a plain folder.
 | `make -j 4 side-by-side` | survivor 103 simulated beside the unchanged RTL, 12 seeds, outside CI |
 | `make own-checks` | floorplan, shared RTL, scan shift, reset, traces, clock report, utilization, electromigration |
 | `make fill-cost` | slack lost to metal fill by path class |
+| `make hold-trace` | one hold path at the fast corner with its clock buffers, after global route, after routing or on sign-off's extraction (`HOLD_TRACE_VIEW=grt`, `final`, `signoff`; `HOLD_TRACE_FROM`) |
 | `make grade-files` | writes the 135 MHz constraints and design description from the 117.5 MHz ones |
 | `make equivalence`, `make simulation` | proof of the synthesized netlist, every bench run in four states |
 | `make release-traces` | record traces of every bench run compared with release 1.3 (`RELEASE_COMMIT=` names another, `RELEASE_TRACE_NETLIST=` adds a netlist) |
