@@ -454,9 +454,10 @@ rebuilt release 1.4 layout and of 14Z:
 The one die's register tree is shorter: its sinks of ``clk`` arrive at
 1.546, 1.696 and 1.880 ns (least, mean, most) at the slow corner, against
 1.666, 1.847 and 1.991 ns in run 13. The earliest read register of each
-macro came 0.08 to 0.17 ns earlier with it, but the macro clock pins of
-the column-sum macros, the column delay and line stores 0 to 2 came only
-0.03 to 0.06 ns earlier, so their lead shrank; the column delay lost most
+macro came 0.08 to 0.17 ns earlier with it. The macro clock pins came
+earlier too, by 0.03 to 0.18 ns, but by less than their earliest read
+register for eight of the ten macros, and by only 0.03 to 0.06 ns for the
+window sums, the column delay and line stores 0 to 2; the column delay lost most
 (0.410 to 0.288 ns: its clock 0.027 ns earlier, its read register
 0.148 ns earlier). The least lead at the fast corner, 0.091 ns on line
 store 0, shrank the same way (clock 0.642 to 0.634 ns, register 0.805 to

@@ -169,9 +169,9 @@ Open or not checked:
   why the estimate falls short on that net was not traced.
 - The one die's SRAM clock lead is the least of the four layouts (0.288 ns
   at slow, 0.091 ns at fast): its read registers came 0.08 to 0.17 ns
-  earlier with a shorter register tree than run 13's, and the macro clock
-  pins of the column sums, the column delay and line stores 0 to 2 only
-  0.03 to 0.06 ns earlier (section 7.2). Why the tree builder kept those
+  earlier with a shorter register tree than run 13's, while the macro
+  clock pins of the window sums, the column delay and line stores 0 to 2
+  came only 0.03 to 0.06 ns earlier (section 7.2). Why the tree builder kept those
   macro pins late was not traced.
 - The power targets of the one die (89.5 mW and 78.0 mW) are not in the
   locked limits, so sign-off does not judge them; its figures (61.61 and
