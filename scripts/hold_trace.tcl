@@ -7,7 +7,8 @@
 # three views sees it:
 #   grt      the layout flow after global route: the stage's database, its
 #            route guides and the flow's wire estimates (HOLD_TRACE_RC),
-#            slow and fast corners loaded as in the flow
+#            slow and fast corners loaded as in the flow; the estimate's
+#            layer values at the fast corner are printed too
 #   final    the layout flow after routing: the final database on the
 #            flow's own extraction, both corners loaded as in the flow
 #   signoff  the sign-off command's fast corner: the final DEF on sign-off's
@@ -45,6 +46,9 @@ switch -- $view {
       source [need [parameter HOLD_TRACE_RC]]
       read_guides [need $results/route.guide]
       estimate_parasitics -global_routing
+      # The layer values that the estimate used, so that a layer without
+      # any stands out.
+      report_layer_rc -corner fast
       read_sdc [need $results/5_1_grt.sdc]
     } else {
       read_db [need $results/6_final.odb]
