@@ -423,9 +423,16 @@ Metal4). Its load is 177 fF in the flow's estimate and 265 fF on the flow's
 extraction, and the wire delay to its far sink, ``clkbuf_7_2__f_clk``,
 grows from 0.016 to 0.051 ns, with the slew there from 0.048 to 0.106 ns.
 The flow's hold margin of 0.05 ns is thus smaller than the estimate's
-error on this path. Why the estimate of this net falls a third short of
-its extraction was not traced; the platform's layer settings give no
-value for TopMetal1, which carries most of it.
+error on this path. The cause of the error is the layer values of the
+estimate: the global-route view prints them (``report_layer_rc`` at the
+fast corner), and TopMetal1 has neither resistance nor capacitance, since
+the platform's layer settings name no value for it. The 909 um of the net
+on TopMetal1 count nothing in the estimate; the 88 fF that the extraction
+adds is about 0.097 fF per um of that wire. The one die's routed DEF holds
+210 mm of wire on TopMetal1 on 662 nets (12.8 mm of it on clock nets), all
+of it estimated without load in every repair of the flow. The release
+layouts take the same platform settings. A TopMetal1 value in the
+estimates changes every layout, and was not tried for this release.
 
 7.2 SRAM clock lead
 -------------------
@@ -522,8 +529,11 @@ slew repair (+12,229 um2).
   +0.027 ns). Its path got no hold buffer, since the flow saw +0.083 ns
   after global route, and one long clock net of the capture side
   extracted a third heavier than its estimate (section 7.1): the flow's
-  hold margin of 0.05 ns is smaller than the estimate's error there, and
-  why the estimate falls short on that net was not traced.
+  hold margin of 0.05 ns is smaller than the estimate's error there.
+- The flow's wire estimates give TopMetal1 no resistance and no
+  capacitance, as the platform's layer settings name none; 210 mm of the
+  one die's wire on 662 nets count nothing in the repairs (section 7.1).
+  A TopMetal1 value was not tried, as it changes every layout.
 - The power targets (89.5 and 78.0 mW) are outside the locked limits, so
   sign-off does not judge them; the README sets its figures beside them.
 - Survivor 103 still counts as a survivor of the mutant check; the

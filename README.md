@@ -165,8 +165,13 @@ Open or not checked:
   +0.083 ns after global route, above its 0.05 ns margin, and one long
   clock net on the capture side extracted a third heavier than its
   estimate (`make hold-trace`, `runs/14_one_die.rst`, section 7.1). The
-  flow's hold margin is thus smaller than its estimate's error there, and
-  why the estimate falls short on that net was not traced.
+  flow's hold margin is thus smaller than its estimate's error there.
+- The layout flow's wire estimates give TopMetal1 no resistance and no
+  capacitance, since the platform's layer settings name none: in the one
+  die, 210 mm of wire on 662 nets, that clock net's 909 um among them,
+  count nothing in the timing repairs (section 7.1). The release layouts
+  take the same settings. A TopMetal1 value would change every layout and
+  was not tried for release 1.5.
 - The one die's SRAM clock lead is the least of the four layouts (0.288 ns
   at slow, 0.091 ns at fast): its read registers came 0.08 to 0.17 ns
   earlier with a shorter register tree than run 13's, while the macro
