@@ -427,8 +427,10 @@ error on this path. The cause of the error is the layer values of the
 estimate: the global-route view prints them (``report_layer_rc`` at the
 fast corner), and TopMetal1 has neither resistance nor capacitance, since
 the platform's layer settings name no value for it. The 909 um of the net
-on TopMetal1 count nothing in the estimate; the 88 fF that the extraction
-adds is about 0.097 fF per um of that wire. The one die's routed DEF holds
+on TopMetal1 count nothing in the estimate, and the flow's extraction
+adds 88 fF to the net (the estimate carries the fast corner's
+capacitance scale of 0.88 on the other layers, so not all of the 88 fF is
+TopMetal1's). The one die's routed DEF holds
 210 mm of wire on TopMetal1 on 662 nets (12.8 mm of it on clock nets), all
 of it estimated without load in every repair of the flow. The release
 layouts take the same platform settings. A TopMetal1 value in the
