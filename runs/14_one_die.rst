@@ -505,10 +505,32 @@ the setup repair (4,011 more new cells for 1,994 more removed ones,
 +18,398 um2 net) and 1,483 more buffers and sized cells of the setup and
 slew repair (+12,229 um2).
 
+7.4 Failed and stopped runs
+---------------------------
+
+.. code-block:: text
+
+   make utilization GRADE=135 on an empty build folder (14Z1, first call):
+   make: *** No rule to make target '.../flow_135/.../135/6_final.odb', needed by '.../6_final.def'.  Stop.
+   hold trace, sign-off view, first version (reading sign-off's own database):
+   [ERROR ORD-0054] odb file .../layout/final.odb is invalid: the file has schema 0.129; ...
+
+The utilization target builds no layout of its own: it ran after
+``make finish GRADE=135`` in the same folder. The sign-off view of the
+hold trace now reads the final DEF with the technology, cell and macro
+LEFs, and matches sign-off's hold slack to 0.1 ps. A CI run on a fresh
+clone of ``18b32e0`` was stopped after its bench check (16 of 16 passed),
+as documents were committed after it, and gave no result; CI then passed
+on fresh clones of ``b136cb4`` and of ``aa5e2cd`` with an empty home
+folder (about 17 minutes each).
+
 8 Open, not run or not checked
 ==============================
 
 - ``make eco``: nothing was left to mend after routing.
+- ``make utilization`` and the other own-check targets on a routed
+  database do not build the layout themselves; on an empty build folder
+  they stop until ``make finish`` has run (section 7.4).
 - The strict antenna deck of the machine's notes, as for releases 1.3 and
   1.4.
 - Global Activ (33.45%) and TopMetal2 (0%) density stay in

@@ -473,3 +473,23 @@ rows the markers of the kit's decks.
      - 0
      - 1,018,160
      - 14_one_die.rst
+   * - 14Z1
+     - b136cb4
+     - release 1.3 at 135 MHz rebuilt in a fresh clone, DEF and netlist equal run 12; make utilization for the cell split of section 7.3 (the first call, on an empty build folder, stopped with no rule for the routed database, and ran after make finish); clock report
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - 983,802
+     - 14_one_die.rst
+   * - 14Z2
+     - b136cb4
+     - release 1.4 rebuilt in the same clone, DEF equal run 13; sign-off --only timing (own folder) gives setup +0.733 and hold +0.027 ns as run 13; clock report and make hold-trace in three views for sections 7.1 and 7.2
+     - +0.733
+     - --
+     - +0.027
+     - 0
+     - --
+     - 971,149
+     - 14_one_die.rst

@@ -132,7 +132,7 @@ load duties, the utilization breakdown, the shared-RTL check,
 electromigration of the grid and the clock and signal nets, and the
 hand-off views and their read-back of all four layouts, and the one
 die's 3,505 extra placed cells split by kind against release 1.3 at
-135 MHz (`runs/14_one_die.rst`, section 7.3: rebuilt logic and buffers of
+135 MHz (run 14Z at `b136cb4` and release 1.3 rebuilt there, `runs/14_one_die.rst`, section 7.3: rebuilt logic and buffers of
 the setup repair against 7.407 ns). Every
 configuration routes with no global-route overflow at any route.
 
@@ -164,19 +164,21 @@ Open or not checked:
   line-store read register. That path got no hold buffer: the flow saw
   +0.083 ns after global route, above its 0.05 ns margin, and one long
   clock net on the capture side extracted a third heavier than its
-  estimate (`make hold-trace`, `runs/14_one_die.rst`, section 7.1). The
+  estimate (`make hold-trace` on run 14Z at `b136cb4` and on release 1.4
+  rebuilt there, `runs/14_one_die.rst`, section 7.1). The
   flow's hold margin is thus smaller than its estimate's error there.
 - The layout flow's wire estimates give TopMetal1 no resistance and no
   capacitance, since the platform's layer settings name none: in the one
   die, 210 mm of wire on 662 nets, that clock net's 909 um among them,
-  count nothing in the timing repairs (section 7.1). The release layouts
+  count nothing in the timing repairs (run 14Z, section 7.1). The release layouts
   take the same settings. A TopMetal1 value would change every layout and
   was not tried for release 1.5.
 - The one die's SRAM clock lead is the least of the four layouts (0.288 ns
   at slow, 0.091 ns at fast): its read registers came 0.08 to 0.17 ns
   earlier with a shorter register tree than run 13's, while the macro
   clock pins of the window sums, the column delay and line stores 0 to 2
-  came only 0.03 to 0.06 ns earlier (section 7.2). Why the tree builder kept those
+  came only 0.03 to 0.06 ns earlier (clock reports of run 14Z and of
+  release 1.4 rebuilt at `b136cb4`, section 7.2). Why the tree builder kept those
   macro pins late was not traced.
 - The power targets of the one die (89.5 mW and 78.0 mW) are not in the
   locked limits, so sign-off does not judge them; its figures (61.61 and
