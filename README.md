@@ -206,6 +206,10 @@ Open or not checked:
   (integration notes, section 6.4).
 - The load duty after the change was counted on the RTL only
   (`make load-duty`), not on the netlists.
+- `make utilization` and the other own-check targets on a routed database
+  build no layout of their own: on an empty build folder they stop until
+  `make finish` has run (`runs/14_one_die.rst`, section 7.4). `make
+  signoff` builds the layout first and is not affected.
 - The ECO stage (`make eco`) has not run on a signed-off layout. No
   configuration had violations left to mend after routing.
 - The strict antenna deck of the machine's notes was not run on any
