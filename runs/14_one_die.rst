@@ -520,9 +520,10 @@ The utilization target builds no layout of its own: it ran after
 hold trace now reads the final DEF with the technology, cell and macro
 LEFs, and matches sign-off's hold slack to 0.1 ps. A CI run on a fresh
 clone of ``18b32e0`` was stopped after its bench check (16 of 16 passed),
-as documents were committed after it, and gave no result; CI then passed
-on fresh clones of ``b136cb4`` and of ``aa5e2cd`` with an empty home
-folder (about 17 minutes each).
+as documents were committed after it, and gave no result, and so were
+two CI runs on ``bd6f845`` and ``37e1c30`` within their first minutes.
+CI passed on fresh clones of ``b136cb4`` and of ``aa5e2cd`` with an empty
+home folder (about 17 minutes each).
 
 8 Open, not run or not checked
 ==============================
