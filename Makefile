@@ -89,6 +89,54 @@ $(RELEASE_TREE)/design.json:
 	rm $(@D).tar
 	mv $(@D).partial $(@D)
 
+# =============================================================================
+# Decision ECO sources
+# =============================================================================
+
+# The decision ECO works on a patched copy of the RTL, model and testbench
+# under build, never on the frozen files. The patched model writes the
+# copy's own case files. The copy is made again only when the frozen files
+# or the patches change in content.
+ECO_SOURCE  := build/eco_decision/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS  := $(sort $(shell git ls-files rtl model tb)) $(ECO_PATCHES)
+
+.PHONY: eco-sources
+eco-sources:
+	@sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-16); \
+	if [ "$$sum" != "$$(cat $(ECO_SOURCE)/inputs.sha 2>/dev/null)" ]; then \
+	    echo "Patching a copy of the RTL, model and testbench in $(ECO_SOURCE)"; \
+	    rm -rf $(ECO_SOURCE) $(ECO_SOURCE).partial && mkdir -p $(ECO_SOURCE).partial && \
+	    cp -r rtl model tb $(ECO_SOURCE).partial/ && \
+	    for patch in $(ECO_PATCHES); do \
+	        patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE).partial < $$patch || exit 1; \
+	    done && \
+	    $(PYTHON) $(ECO_SOURCE).partial/model/make_cases.py > $(ECO_SOURCE).partial/cases.log && \
+	    echo $$sum > $(ECO_SOURCE).partial/inputs.sha && \
+	    mv $(ECO_SOURCE).partial $(ECO_SOURCE); \
+	fi
+
+# The ECO's plan is taken from release 1.5's routed netlist: the nets of
+# the threshold sum that survive, and the old comparator's cone.
+ECO_START := build/flow_compact_135/results/ihp-sg13g2/lublin_cfar/compact_135
+ECO_PLAN  := build/eco_decision/plan
+ECO_LOGIC := build/eco_decision/logic
+ECO_SLOW_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO_PLAN)/cone.json: $(ECO_START)/6_final.v scripts/eco_cone.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cone.py --netlist $< --liberty $(ECO_SLOW_LIBERTY) --output $@.partial > $(@D)/cone.txt \
+	  || { cat $(@D)/cone.txt; exit 1; }
+	mv $@.partial $@
+	cat $(@D)/cone.txt
+
+$(ECO_PLAN)/cfar_decision_eco.v $(ECO_PLAN)/cfar_decision_eco.sdc &: $(ECO_PLAN)/cone.json scripts/eco_logic.py
+	$(PYTHON) scripts/eco_logic.py module --plan $< --verilog $(ECO_PLAN)/cfar_decision_eco.v \
+	  --sdc $(ECO_PLAN)/cfar_decision_eco.sdc
+
+$(ECO_PLAN)/edits.tcl: $(ECO_PLAN)/cone.json $(ECO_LOGIC)/cfar_decision_eco.v scripts/eco_logic.py
+	$(PYTHON) scripts/eco_logic.py edits --plan $< --netlist $(ECO_LOGIC)/cfar_decision_eco.v --tcl $@
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk
