@@ -154,6 +154,34 @@ eco:
 	$(MAKE) --no-print-directory $(LAYOUT_ECO_REPORTS)/6_final.png
 
 # =============================================================================
+# Decision ECO
+# =============================================================================
+
+# The decision ECO of release 1.6 works on the one die's routed database
+# (OUTLINE=compact GRADE=135), as a flow variant of its own. Its edit list
+# comes from the cone plan and the new comparator's synthesis.
+ECO_DECISION_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/lublin_cfar/eco_decision
+ECO_DECISION_REPORTS := $(LAYOUT_WORK)/reports/ihp-sg13g2/lublin_cfar/eco_decision
+ECO_DECISION_LOGS    := $(LAYOUT_WORK)/logs/ihp-sg13g2/lublin_cfar/eco_decision
+
+.PHONY: eco-decision
+eco-decision: $(ECO_DECISION_RESULTS)/6_final.def
+
+$(ECO_DECISION_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/6_final.odb $(ECO_PLAN)/edits.tcl flow/eco_decision.tcl
+	@$(if $(ONE_DIE),,echo "the decision ECO runs on the one die: OUTLINE=compact GRADE=135" >&2; exit 1)
+	rm -f $@
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco_decision run RUN_SCRIPT=$(CURDIR)/flow/eco_decision.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_decision ECO_DATABASE=$(LAYOUT_RESULTS)/6_final.odb \
+	  ECO_SDC=$(LAYOUT_RESULTS)/6_final.sdc ECO_EDITS=$(abspath $(ECO_PLAN)/edits.tcl)
+	test -s $@
+
+$(ECO_DECISION_RESULTS)/6_final.def: $(ECO_DECISION_RESULTS)/5_route.odb
+	rm -f $(ECO_DECISION_RESULTS)/6_*
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco_decision do-finish do-gds
+	$(MAKE) --no-print-directory $(ECO_DECISION_REPORTS)/6_final.png
+	test -s $@
+
+# =============================================================================
 # Cost of metal fill
 # =============================================================================
 
@@ -357,4 +385,7 @@ $(LAYOUT_REPORTS)/%.png: $(LAYOUT_RESULTS)/%.def
 	$(layout_picture)
 
 $(LAYOUT_ECO_REPORTS)/%.png: $(LAYOUT_ECO_RESULTS)/%.def
+	$(layout_picture)
+
+$(ECO_DECISION_REPORTS)/%.png: $(ECO_DECISION_RESULTS)/%.def
 	$(layout_picture)

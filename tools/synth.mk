@@ -34,7 +34,8 @@ SG13G2_OUTPUT      ?= build/synth
 # The SRAM macro has a typical view only.
 SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
 
-SKY130_RTL         := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/sky130/*.v))
+SKY130_RTL_ROOT    ?= rtl
+SKY130_RTL         := $(sort $(wildcard $(SKY130_RTL_ROOT)/common/*.v)) $(sort $(wildcard $(SKY130_RTL_ROOT)/sky130/*.v))
 SKY130_CELL_LIB    := $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SKY130_MACRO_LIBS  := $(SKY130_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SKY130_TECH_LEF    := $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -81,6 +82,22 @@ $(SG13G2_OUTPUT)/$(BLOCK).v: $(SG13G2_RTL) $(DESIGN_JSON) $(FUNC_SDC) tools/synt
 
 $(SKY130_OUTPUT)/$(BLOCK).v: $(SKY130_RTL) $(FUNC_SDC) tools/synth.tcl tools/synth.mk
 	$(call synthesize,SKY130)
+
+# =============================================================================
+# Decision ECO
+# =============================================================================
+
+# The patched copy is synthesized like the frozen RTL, for the sign-off's
+# equivalence and the sky130 traces. The new comparator is synthesized on
+# its own, with the same script, to give the ECO's cells.
+ECO_PLAN  ?= build/eco_decision/plan
+ECO_LOGIC ?= build/eco_decision/logic
+
+$(ECO_LOGIC)/cfar_decision_eco.v: BLOCK      := cfar_decision_eco
+$(ECO_LOGIC)/cfar_decision_eco.v: FUNC_SDC   := $(ECO_PLAN)/cfar_decision_eco.sdc
+$(ECO_LOGIC)/cfar_decision_eco.v: SG13G2_RTL := $(ECO_PLAN)/cfar_decision_eco.v
+$(ECO_LOGIC)/cfar_decision_eco.v: $(ECO_PLAN)/cfar_decision_eco.v $(ECO_PLAN)/cfar_decision_eco.sdc tools/synth.tcl
+	$(call synthesize,SG13G2)
 
 # The sky130 list is the one its synthesis reads.
 check-shared-rtl:
