@@ -63,6 +63,7 @@ define synthesize
 	SYNTH_DONT_USE="$($(1)_DONT_USE)" \
 	SYNTH_CLOCK_GATE=$($(1)_CLOCK_GATE) \
 	SYNTH_PORT_DRIVER=$($(1)_PORT_DRIVER) \
+	SYNTH_LIKE=$(SYNTH_LIKE) \
 	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	grep -E '^(ERROR|Warning|Note)' $(@D)/synth.log > $(@D)/synth_excerpt.txt || true
 	cat $(@D)/synth_excerpt.txt $(@D)/summary.txt

@@ -61,9 +61,16 @@ puts "clock gates kept: [llength $clock_gates]"
 # Synthesis
 # =============================================================================
 
-synthesize -stages $output/stages
+# A patched copy of the RTL is built like the frozen run whose choices it
+# names, so that its netlist can be proved against that run's layout.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    synthesize -stages $output/stages -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -stages $output/stages
+}
 
 write_netlist $output/$top.v
+report_choices > $output/choices.txt
 
 # =============================================================================
 # Reports
