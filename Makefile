@@ -137,6 +137,19 @@ $(ECO_PLAN)/cfar_decision_eco.v $(ECO_PLAN)/cfar_decision_eco.sdc &: $(ECO_PLAN)
 $(ECO_PLAN)/edits.tcl: $(ECO_PLAN)/cone.json $(ECO_LOGIC)/cfar_decision_eco.v scripts/eco_logic.py
 	$(PYTHON) scripts/eco_logic.py edits --plan $< --netlist $(ECO_LOGIC)/cfar_decision_eco.v --tcl $@
 
+# The patched copy's netlists: the SG13G2 one, built like the frozen run,
+# is the sign-off's reference for the ECO, and the sky130 one the trace
+# reference.
+.PHONY: eco-synth
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory synth DESIGN_JSON=design_eco_decision.json \
+	  SG13G2_OUTPUT=build/eco_decision/synth SYNTH_LIKE=build/synth/choices.txt
+	$(MAKE) --no-print-directory synth-sky130 SKY130_RTL_ROOT=$(ECO_SOURCE)/rtl \
+	  SKY130_OUTPUT=build/eco_decision/synth_sky130
+	$(MAKE) --no-print-directory check-shared-rtl DESIGN_JSON=design_eco_decision.json \
+	  SKY130_RTL_ROOT=$(ECO_SOURCE)/rtl
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk

@@ -12,7 +12,7 @@ from pathlib import Path
 
 # Memory and clock-cell wrappers, one copy in each kit folder
 WRAPPERS = ["cfar_clock_gate.v", "cfar_sram_*.v"]
-KIT_FOLDERS = {"SG13G2": "rtl/sg13g2", "sky130": "rtl/sky130"}
+KIT_FOLDERS = {"SG13G2": "sg13g2", "sky130": "sky130"}
 
 
 def is_wrapper(path):
@@ -31,6 +31,7 @@ def ports(path):
 def main():
     parser = argparse.ArgumentParser(description="Check that the SG13G2 and sky130 builds share their RTL.")
     parser.add_argument("--design", default="design.json", help="design.json of the SG13G2 build")
+    parser.add_argument("--rtl-root", default="rtl", help="folder that holds the kit folders")
     parser.add_argument("sky130", nargs="+", help="RTL files of the sky130 synthesis")
     arguments = parser.parse_args()
 
@@ -72,8 +73,9 @@ def main():
     # Wrappers
     for build, other in (("SG13G2", "sky130"), ("sky130", "SG13G2")):
         for name, path in sorted(wrappers[build].items()):
-            if path.parent != (root / KIT_FOLDERS[build]).resolve():
-                faults.append(f"{shown(path)} is a {build} wrapper outside {KIT_FOLDERS[build]}")
+            folder = f"{arguments.rtl_root}/{KIT_FOLDERS[build]}"
+            if path.parent != (root / folder).resolve():
+                faults.append(f"{shown(path)} is a {build} wrapper outside {folder}")
             if name not in wrappers[other]:
                 faults.append(f"wrapper {name} is in the {build} build only")
             elif build == "SG13G2" and ports(path) != ports(wrappers[other][name]):
