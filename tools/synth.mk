@@ -102,4 +102,4 @@ $(ECO_LOGIC)/cfar_decision_eco.v: $(ECO_PLAN)/cfar_decision_eco.v $(ECO_PLAN)/cf
 
 # The sky130 list is the one its synthesis reads.
 check-shared-rtl:
-	$(PYTHON) scripts/check_shared_rtl.py --design $(DESIGN_JSON) $(SKY130_RTL)
+	$(PYTHON) scripts/check_shared_rtl.py --design $(DESIGN_JSON) --rtl-root $(SKY130_RTL_ROOT) $(SKY130_RTL)
