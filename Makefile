@@ -223,8 +223,8 @@ runs/08_congestion.png: $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/route.gu
 # Continuous integration
 # =============================================================================
 
-.PHONY: ci ci-function ci-early grade-files grade-files-check
-ci: grade-files-check ci-function floorplan-check equivalence-layout ci-early check-shared-rtl
+.PHONY: ci ci-function ci-early ci-eco grade-files grade-files-check
+ci: grade-files-check ci-function ci-eco floorplan-check equivalence-layout ci-early check-shared-rtl
 	$(MAKE) --no-print-directory GRADE=135 floorplan-check ci-early
 	$(MAKE) --no-print-directory OUTLINE=compact floorplan-check ci-early
 	$(MAKE) --no-print-directory OUTLINE=compact GRADE=135 floorplan-check ci-early
@@ -239,6 +239,12 @@ grade-files-check:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+
+# The decision ECO's patched copy: its design description and bench, with
+# the lock. Its coverage and mutants run in the release's sign-off only.
+ci-eco: eco-sources
+	$(PYTHON) scripts/eco_design.py --check
+	signoff run signoff/lublin_cfar_eco_decision.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def -j 4
@@ -359,3 +365,75 @@ em-signal: $(FINAL).def $(FINAL).spef
 	@mkdir -p $(EM_DIR)
 	$(PYTHON) scripts/em_signal.py --def $(FINAL).def --spef $(FINAL).spef --sdc $(FINAL).sdc \
 	  --period $(GRADE_PERIOD) --activity $(EM_ACTIVITY) --report $(EM_DIR)/signal.rpt
+
+# =============================================================================
+# Decision ECO, release 1.6
+# =============================================================================
+
+# One call rebuilds release 1.5's routed database, runs the decision ECO on
+# it and signs the ECO database off at both grades, with the decks, the own
+# checks, the traces and the hand-off views. Every sub-make is told the one
+# die's outline and grade, and the checks after the layout are pointed at
+# the ECO's results and sign-off folders.
+ECO_MAKE     := $(MAKE) --no-print-directory OUTLINE=compact GRADE=135
+ECO_RESULTS  := build/flow_compact_135/results/ihp-sg13g2/lublin_cfar/eco_decision
+ECO_FINAL    := $(ECO_RESULTS)/6_final
+ECO_SIGNOFF  := build/signoff/lublin_cfar_eco_decision
+ECO_HANDOFF  := build/handoff_eco_decision
+ECO_AT_117   := AT=117 HANDOFF_SIGNOFF=$(ECO_SIGNOFF)_at_117
+ECO_CHECKS   := FINAL=$(CURDIR)/$(ECO_FINAL) HANDOFF_SIGNOFF=$(ECO_SIGNOFF)
+ECO_VIEWS    := HANDOFF=$(ECO_HANDOFF) HANDOFF_FROM=$(CURDIR)/$(ECO_RESULTS) \
+                HANDOFF_REFERENCE=build/eco_decision/synth_sky130/lublin_cfar.v \
+                HANDOFF_TRACES=build/verif/eco_decision/handoff
+
+.PHONY: eco-signoff eco-layout eco-own-checks eco-views eco-power
+
+eco-layout:
+	$(ECO_MAKE) finish
+	$(ECO_MAKE) eco-synth
+	$(ECO_MAKE) eco-decision
+
+eco-signoff: eco-layout
+	signoff run signoff/lublin_cfar_eco_decision.toml $(SIGNOFF_ARGS) -j 8
+	signoff run signoff/lublin_cfar_eco_decision_at_117.toml $(SIGNOFF_ARGS) -j 8
+	signoff run signoff/lublin_cfar_eco_decision_decks.toml --only drc -j 8
+	$(ECO_MAKE) eco-own-checks
+	$(ECO_MAKE) eco-views
+	$(ECO_MAKE) eco-power
+
+# The ECO changes neither the floorplan nor the placement stage, so the
+# floorplan check reads release 1.5's floorplan and placement; the sign-off's
+# frozen check holds the routed ECO database to them.
+eco-own-checks:
+	$(ECO_MAKE) floorplan-check check-shared-rtl
+	$(ECO_MAKE) check-shared-rtl DESIGN_JSON=design_eco_decision.json SKY130_RTL_ROOT=$(ECO_SOURCE)/rtl
+	$(ECO_MAKE) $(ECO_CHECKS) scan-sim reset-sim utilization
+	$(ECO_MAKE) $(ECO_CHECKS) EM_DIR=build/em/eco_decision CLOCK_DIR=build/clocks_eco_decision \
+	  clock-report em-grid em-signal
+	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_AT_117) EM_DIR=build/em/eco_decision_at_117 \
+	  CLOCK_DIR=build/clocks_eco_decision_at_117 clock-report em-grid em-signal
+	$(ECO_MAKE) equivalence-layout EQCHECK_LAYOUT_NETLIST=$(CURDIR)/$(ECO_FINAL).v \
+	  DESIGN_JSON=design_eco_decision.json SG13G2_OUTPUT=build/eco_decision/synth \
+	  EQCHECK_ROOT=$(shell mkdir -p build && realpath build)/eqcheck/eco_decision
+	$(ECO_MAKE) eco-trace-compare ECO_TRACE_NETLIST=$(ECO_FINAL).v SIM_THREADS=1 -j 4
+	$(ECO_MAKE) eco-band-traces SIM_THREADS=1 -j 4
+
+# The hand-off's trace report compares the scenes run of both netlists.
+eco-views:
+	mkdir -p build/verif/eco_decision/handoff
+	cp build/verif/eco_decision/sky130/scenes.log build/verif/eco_decision/handoff/sky130.log
+	cp build/verif/eco_decision/routed/scenes.log build/verif/eco_decision/handoff/sg13g2.log
+	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_VIEWS) handoff-views
+	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_VIEWS) handoff-check
+	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_VIEWS) $(ECO_AT_117) handoff-check
+
+# Power by category at each grade, and idle power
+eco-power:
+	mkdir -p build/power
+	$(PYTHON) scripts/power_breakdown.py --run $(ECO_SIGNOFF) $(ECO_FINAL).v \
+	  --output build/power/breakdown_eco_decision.txt
+	$(PYTHON) scripts/power_breakdown.py --run $(ECO_SIGNOFF)_at_117 $(ECO_FINAL).v \
+	  --output build/power/breakdown_eco_decision_at_117.txt
+	signoff run signoff/lublin_cfar_eco_decision_idle.toml --only power -j 4 --out build/signoff/idle_eco_decision
+	signoff run signoff/lublin_cfar_eco_decision_at_117_idle.toml --only power -j 4 \
+	  --out build/signoff/idle_eco_decision_at_117

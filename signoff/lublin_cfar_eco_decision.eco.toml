@@ -1,0 +1,53 @@
+# =============================================================================
+# lublin_cfar_eco_decision.eco.toml  Start, keep list and faults of the ECO
+# =============================================================================
+
+# Shared by the decision ECO's sign-off at both grades.
+
+# Release 1.5's routed database is the start. Only the old comparator's
+# cells may go, because the new rule no longer reads them. The fill cells
+# that make room for the new comparator in the old one's region are not
+# counted by the placement check.
+[frozen]
+start  = "build/flow_compact_135/results/ihp-sg13g2/lublin_cfar/compact_135/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_33093_", "_33095_", "_33100_", "_33101_", "_33102_", "_33103_", "_33104_", "_33105_",
+          "_33106_", "_33107_", "_33108_", "_33109_", "_33110_", "_33111_", "_33117_", "_33168_",
+          "_33169_", "_33170_", "_33171_", "_33172_", "_33173_", "_33174_", "_33175_", "_33176_",
+          "_33177_", "_33178_", "_33179_", "_33180_", "_33181_", "_33182_", "_33183_", "_33184_",
+          "_33185_", "_33186_", "_33187_", "_33188_", "_33189_", "_33190_"]
+reason = "the old comparator, which no path of the new rule reads, is swept by the decision ECO"
+
+# Faults
+
+# The old rule, put back into the patched copy, must fail the copy's bench
+# on the band cases.
+[[fault]]
+patch = "eco/faults/old_decision_rule.patch"
+fails = "bench"
+
+# Size of the ECO
+
+# The estimates of the specification, section 12.3: the cone plan's 38
+# cells out and 34 in, up to six antenna diodes, and the rerouted nets of the
+# plan (37 swept, 33 new, 39 that lose or gain a pin) with the trial round's
+# neighbours. No cell of release 1.5 moves or changes size.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 38
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
