@@ -437,3 +437,28 @@ eco-power:
 	signoff run signoff/lublin_cfar_eco_decision_idle.toml --only power -j 4 --out build/signoff/idle_eco_decision
 	signoff run signoff/lublin_cfar_eco_decision_at_117_idle.toml --only power -j 4 \
 	  --out build/signoff/idle_eco_decision_at_117
+
+# =============================================================================
+# Strict antenna deck
+# =============================================================================
+
+# The kit's antenna deck counts a driver that only a higher metal joins,
+# so it passes most nets into a macro. This run edits a copy of the deck
+# under build, so that only a diode of the net itself clears a gate, and
+# runs it on a GDS (ANTENNA_GDS, the decision ECO's by default). It is run
+# once a release, outside sign-off, and takes over half an hour. A ratio
+# of up to 220 against the limit of 200 may stand.
+ANTENNA_GDS  ?= $(ECO_FINAL).gds
+ANTENNA_DIR  := build/antenna
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+antenna-strict: $(ANTENNA_GDS)
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	! cmp -s $(ANTENNA_DIR)/strict.drc $(ANTENNA_DECK)/antenna.drc
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=lublin_cfar \
+	    -rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb > $(ANTENNA_DIR)/strict.log 2>&1
+	$(PYTHON) -c "import re,sys; t=open('$(ANTENNA_DIR)/strict.lyrdb').read(); \
+	    n=len(re.findall('<item>', t)); print(f'strict antenna deck: {n} markers'); sys.exit(1 if n else 0)"

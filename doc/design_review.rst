@@ -24,7 +24,11 @@ the compact outline, settled in the specification, section 10, the
 floorplan check and the layout scripts of that outline. Rows D1 to D5 are
 findings on the plan of the one compact die, settled in its sign-off
 configurations, the specification, section 11, and the run record of run
-14. Run names are the testbench
+14. Rows E1 to E5 are findings on the plan of the decision ECO of release
+1.6, reviewed by a reviewer who read the requirements, the plan, the
+locked limits and the sign-off command's help and recomputed the band and
+the saturation argument, settled in the ECO stage, its sign-off
+configurations and the specification, section 12. Run names are the testbench
 runs of the verification plan, section 4, and layout runs are those of
 ``runs/runs.rst``.
 
@@ -227,3 +231,28 @@ runs of the verification plan, section 4, and layout runs are those of
      - low
      - The routed 117.5 MHz databases of runs 12 and 13 were timed at 7.407 ns without repair on sign-off's extraction, and each class's deficit is given with its run, database and stage
      - ``make class-slack`` on both databases, the class table of runs/14_one_die.rst, section 1
+   * - E1
+     - The ECO stage repaired timing after the reroute, so a resized or inserted cell on the new path would have no wires when fill and GDS run, and sign-off would read opens. Rerouted nets could also break the antenna rule again, and the plan had no antenna step
+     - high
+     - The edits come first, then legalization with every unchanged cell locked, the wires destroyed on every net that lost or gained a pin, incremental global and detailed route, antenna repair and detailed route repeated until clean, and fill (specification, section 12.4). Diodes count in cells_added
+     - routing, antenna and LVS in both ECO configurations; the antenna rounds of the ECO's run record
+   * - E2
+     - The router moves neighbouring wires and clock trunks on an incremental route, so a count of rerouted nets from the cone alone fails its goal, and a moved trunk can cost hold on unchanged registers
+     - medium
+     - The other nets were not held as special wiring in a scratch session. The rerouted-net goal takes the trial round's count, the plan's 109 nets and two neighbours, with margin (specification, section 12.3), and repair may reach a path whose wiring moved, moving no start cell
+     - nets_rerouted goal; hold at the fast corner in both modes in both ECO configurations
+   * - E3
+     - The locked testbench reads ``tests/cases/`` and knows only its own runs, so band cases written there would break the frozen configurations' bench, and band cases written only into the copy would never be read
+     - medium
+     - The patched testbench copy reads its own case folder, which the patched model writes under ``build/eco_decision/src``. The frozen bench and cases are untouched
+     - the bench of both ECO configurations and of the one die; the ECO's fault entry, which restores the old rule and must fail the bench
+   * - E4
+     - The resynthesized fan-in cone of record bit 63 runs back through the lt adder and the table read, so copying it would duplicate both and load every table-entry net
+     - medium
+     - The new comparator reads the adder's existing nets, found by value in release 1.5's routed netlist, and only the old comparator is swept. Cells and nets are written in the specification, section 12.2, before the ECO runs
+     - equivalence against the patched copy's synthesis; cells_added and cells_removed goals
+   * - E5
+     - A miss at 7.407 ns had no path, because pending rows are keyed by configuration name and a miss would leave ``lublin_cfar_eco_decision`` failing
+     - low
+     - A miss after three attempts is listed under the ECO configuration's own name with its figure and cause, and release 1.6 goes on from the best ECO database with the README saying so
+     - sign-off of both ECO configurations with ``--release``

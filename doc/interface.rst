@@ -118,6 +118,13 @@ specification.
    15:0    log_scale           s6.10        log2 of the scale gamma, saturated
    ======  ==================  ===========  =============================================
 
+From release 1.6 the decision is taken from the record's own fields: it
+is 1 exactly when log_intensity > 4 · log_threshold, read as unsigned and
+signed integers, unless the edge rule below clears it. Releases 1.0 to 1.5
+compared log_intensity with the unrounded threshold, and decided 0 where
+64 · floor(lt / 64) < 16 · log_intensity <= lt (specification, section
+2.7).
+
 A record whose window reaches outside the tile (row below 12 or above
 *H* - 13, column below 12 or above 499) is an edge record. Its decision is 0
 unless ``EDGE_DECIDE`` is set. Its other fields are computed with every pixel
