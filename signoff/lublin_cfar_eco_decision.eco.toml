@@ -2,7 +2,51 @@
 # lublin_cfar_eco_decision.eco.toml  Start, keep list and faults of the ECO
 # =============================================================================
 
-# Shared by the decision ECO's sign-off at both grades.
+# Shared by the decision ECO's sign-off at both grades. The macros, scan and
+# crossings are those of signoff/lublin_cfar.block.toml. Its faults plant
+# bugs in the frozen RTL, which the ECO does not simulate, so they are
+# aimed here at the patched copy.
+
+# Macros
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage"]
+reason = "core reset pin, asserted and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.first_stage"]
+reason = "ring reset pin, asserted and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.config_request", "u_config.config_acknowledge"]
+reason = "request and acknowledge of the four-phase configuration handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.held_frame"]
+to     = ["u_config.cfg_edge_decide", "u_config.cfg_enable", "u_config.cfg_looks", "u_config.cfg_table"]
+reason = "held frame, stable from the request's rise until the synchronized acknowledge falls; copied on the synchronized request"
 
 # Release 1.5's routed database is the start. Only the old comparator's
 # cells may go, because the new rule no longer reads them. The fill cells
@@ -21,9 +65,18 @@ reason = "the old comparator, which no path of the new rule reads, is swept by t
 # Faults
 
 # The old rule, put back into the patched copy, must fail the copy's bench
-# on the band cases.
+# on the band cases. The lane schedule bugs of the frozen design are planted
+# in the copy, where one RTL assertion stops each in every run.
 [[fault]]
 patch = "eco/faults/old_decision_rule.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/lane_results_collide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/lane_entry_meets_return.patch"
 fails = "bench"
 
 # Size of the ECO

@@ -7,7 +7,7 @@
 # 117.5 MHz by signoff/lublin_cfar_eco_decision_at_117.toml, which builds
 # nothing.
 include = ["signoff/lublin_cfar_eco_decision.limits.toml", "signoff/lublin_cfar_compact.sources.toml",
-           "signoff/lublin_cfar.block.toml", "signoff/lublin_cfar_eco_decision.eco.toml"]
+           "signoff/lublin_cfar_eco_decision.eco.toml"]
 design  = "design_eco_decision.json"
 patience = 3
 

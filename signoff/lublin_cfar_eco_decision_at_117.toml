@@ -6,7 +6,7 @@
 # 117.5 MHz constraints. Every file is that of the 135 MHz configuration,
 # and nothing is built for this run.
 include = ["signoff/lublin_cfar_eco_decision_at_117.limits.toml", "signoff/lublin_cfar_compact.sources.toml",
-           "signoff/lublin_cfar.block.toml", "signoff/lublin_cfar_eco_decision.eco.toml"]
+           "signoff/lublin_cfar_eco_decision.eco.toml"]
 design  = "design_eco_decision_at_117.json"
 patience = 3
 

@@ -5,7 +5,7 @@
 # The kit's main rules, extra rules and density rules on the ECO database
 # after fill. Run with --only drc (make signoff-decks).
 include = ["signoff/lublin_cfar_eco_decision.limits.toml", "signoff/lublin_cfar_compact.sources.toml",
-           "signoff/lublin_cfar.block.toml", "signoff/lublin_cfar_eco_decision.eco.toml"]
+           "signoff/lublin_cfar_eco_decision.eco.toml"]
 design  = "design_eco_decision.json"
 patience = 3
 
