@@ -299,3 +299,102 @@ side-by-side: $(foreach seed,$(SIDE_BY_SIDE_LIST),$(SIDE_BY_SIDE_DIR)/seed_$(see
 	echo "$(words $(SIDE_BY_SIDE_LIST)) seeds, $$cycles cycles, $$records records"; \
 	if [ -n "$$failed" ]; then echo "SIDE BY SIDE FAIL:$$failed"; exit 1; fi; \
 	echo "SIDE BY SIDE PASS"
+
+# =============================================================================
+# Decision ECO
+# =============================================================================
+
+# The patched testbench runs on the patched RTL copy and on its netlists,
+# and reads the case files that the patched model wrote into the copy. Its
+# runs are those of the ECO's design description, then square_tile. Every
+# run prints its record trace.
+ECO_SOURCE         ?= build/eco_decision/src
+ECO_DESIGN_JSON    ?= design_eco_decision.json
+ECO_BENCH          := $(ECO_SOURCE)/tb/lublin_cfar_tb.sv
+ECO_CASES          := $(ECO_SOURCE)/tests/cases
+ECO_SIM_DIR        := $(SIM_DIR)/eco_decision
+ECO_SKY130_OUTPUT  ?= build/eco_decision/synth_sky130
+ECO_TRACE_NETLIST  ?=
+ECO_RTL             = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
+ECO_RUNS           ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("$(ECO_DESIGN_JSON)"))["bench"]["plusargs"]))') \
+                      square_tile
+
+.PHONY: eco-simulation eco-synth-sky130 eco-trace-compare eco-band-traces
+
+# $(call eco_run,LOG,RUN,DESIGN FILES)
+# The log is moved into place only after the run, so a stopped run leaves
+# none behind.
+define eco_run
+	@mkdir -p $(dir $(1))
+	@rm -f $(1) $(basename $(1)).status $(basename $(1)).seconds
+	@start=$$(date +%s); \
+	$(POPPY_SIM) --top lublin_cfar_tb $(3) $(ECO_BENCH) +test=$(2) +trace > $(1).partial 2>&1; \
+	echo $$? > $(basename $(1)).status; \
+	echo $$(( $$(date +%s) - start )) > $(basename $(1)).seconds; \
+	mv $(1).partial $(1)
+endef
+
+$(ECO_SIM_DIR)/rtl/%.log: FORCE
+	$(call eco_run,$@,$*,$(SIM_BENCH_ARGS) $(ECO_RTL) $(SG13G2_MODELS))
+
+$(ECO_SIM_DIR)/sky130/%.log: $(SKY130_SRAM_COPY) FORCE
+	@test -f $(ECO_SKY130_OUTPUT)/$(BLOCK).v || { echo "FAIL no netlist $(ECO_SKY130_OUTPUT)/$(BLOCK).v"; exit 1; }
+	$(call eco_run,$@,$*,$(SKY130_DEFINES) $(ECO_SKY130_OUTPUT)/$(BLOCK).v $(SKY130_MODELS))
+
+$(ECO_SIM_DIR)/routed/%.log: FORCE
+	@test -f "$(ECO_TRACE_NETLIST)" || { echo "FAIL no routed netlist, ECO_TRACE_NETLIST='$(ECO_TRACE_NETLIST)'"; exit 1; }
+	$(call eco_run,$@,$*,$(ECO_TRACE_NETLIST) $(SG13G2_MODELS))
+
+# A run passes on exit code 0 with BENCH PASS and without BENCH FAIL or
+# ERROR lines. Every run is tried before the verdict.
+eco-simulation: eco-sources
+	@test -n "$(strip $(ECO_RUNS))" || { echo "FAIL no runs in $(ECO_DESIGN_JSON)"; exit 1; }
+	@rm -rf $(ECO_SIM_DIR)/rtl
+	@$(MAKE) --no-print-directory -k $(foreach run,$(ECO_RUNS),$(ECO_SIM_DIR)/rtl/$(run).log); \
+	[ $$? -eq 0 ] && failed="" || failed=" make"; \
+	for run in $(ECO_RUNS); do \
+	    log=$(ECO_SIM_DIR)/rtl/$$run.log; \
+	    status=$$(cat $(ECO_SIM_DIR)/rtl/$$run.status 2>/dev/null || echo none); \
+	    seconds=$$(cat $(ECO_SIM_DIR)/rtl/$$run.seconds 2>/dev/null || echo -); \
+	    if [ "$$status" = 0 ] && grep -q '^BENCH PASS' $$log 2>/dev/null && ! grep -q '^ERROR\|BENCH FAIL' $$log; then \
+	        echo "$$run: pass, $$seconds s, $$(grep -m 1 '^NOTE [0-9]* records checked' $$log | cut -d' ' -f2) records"; \
+	    else \
+	        echo "$$run: FAIL, exit code $$status, $$seconds s, see $$log"; \
+	        grep -m 5 '^ERROR\|BENCH FAIL' $$log 2>/dev/null; \
+	        failed="$$failed $$run"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO SIMULATION FAIL:$$failed"; exit 1; fi; \
+	echo "ECO SIMULATION PASS"
+
+# The patched copy through the sky130 synthesis, into a folder of its own
+eco-synth-sky130: eco-sources
+	$(MAKE) --no-print-directory synth-sky130 SKY130_RTL_ROOT=$(ECO_SOURCE)/rtl SKY130_OUTPUT=$(ECO_SKY130_OUTPUT)
+
+# Traces of the patched sky130 netlist against those of the routed ECO
+# netlist, run by run
+eco-trace-compare: eco-synth-sky130
+	@test -n "$(strip $(ECO_RUNS))" || { echo "FAIL no runs in $(ECO_DESIGN_JSON)"; exit 1; }
+	@test -f "$(ECO_TRACE_NETLIST)" || { echo "FAIL no routed netlist, ECO_TRACE_NETLIST='$(ECO_TRACE_NETLIST)'"; exit 1; }
+	@rm -rf $(ECO_SIM_DIR)/sky130 $(ECO_SIM_DIR)/routed
+	@$(MAKE) --no-print-directory -k $(foreach run,$(ECO_RUNS),$(ECO_SIM_DIR)/sky130/$(run).log $(ECO_SIM_DIR)/routed/$(run).log); \
+	made=$$?; \
+	$(PYTHON) scripts/compare_traces.py $(ECO_SIM_DIR)/sky130 $(ECO_SIM_DIR)/routed --runs $(ECO_RUNS); \
+	compared=$$?; \
+	[ $$made -eq 0 ] || echo "FAIL a trace run could not be made"; \
+	[ $$made -eq 0 ] && [ $$compared -eq 0 ]
+
+# Traces of the patched RTL against those of release 1.5, which are the
+# frozen RTL's with the frozen testbench and cases. The band files of the
+# patched model list the only records allowed to change.
+eco-band-traces: eco-sources
+	@test -n "$(strip $(ECO_RUNS))" || { echo "FAIL no runs in $(ECO_DESIGN_JSON)"; exit 1; }
+	@test -z "$(filter-out rtl/%,$(SG13G2_RTL))" || \
+	    { echo "FAIL release 1.5 traces need the frozen RTL, but $(DESIGN_JSON) names other files"; exit 1; }
+	@rm -rf $(ECO_SIM_DIR)/rtl $(addprefix $(RELEASE_TRACE_DIR)/rtl/,$(addsuffix .log,$(ECO_RUNS)))
+	@$(MAKE) --no-print-directory -k $(foreach run,$(ECO_RUNS),$(RELEASE_TRACE_DIR)/rtl/$(run).log $(ECO_SIM_DIR)/rtl/$(run).log); \
+	made=$$?; \
+	$(PYTHON) scripts/compare_band_traces.py $(RELEASE_TRACE_DIR)/rtl $(ECO_SIM_DIR)/rtl $(ECO_CASES) --runs $(ECO_RUNS); \
+	compared=$$?; \
+	[ $$made -eq 0 ] || echo "FAIL a trace run could not be made"; \
+	[ $$made -eq 0 ] && [ $$compared -eq 0 ]
