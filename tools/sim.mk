@@ -384,17 +384,24 @@ eco-trace-compare: eco-synth-sky130
 	[ $$made -eq 0 ] || echo "FAIL a trace run could not be made"; \
 	[ $$made -eq 0 ] && [ $$compared -eq 0 ]
 
-# Traces of the patched RTL against those of release 1.5, which are the
+# Traces of the patched RTL, or of the routed ECO netlist with
+# ECO_BAND_CANDIDATE=routed, against those of release 1.5, which are the
 # frozen RTL's with the frozen testbench and cases. The band files of the
-# patched model list the only records allowed to change.
+# patched model list the only records allowed to change. The routed traces
+# are those that eco-trace-compare wrote, and are not run again here.
+ECO_BAND_CANDIDATE ?= rtl
+
 eco-band-traces: eco-sources
 	@test -n "$(strip $(ECO_RUNS))" || { echo "FAIL no runs in $(ECO_DESIGN_JSON)"; exit 1; }
 	@test -z "$(filter-out rtl/%,$(SG13G2_RTL))" || \
 	    { echo "FAIL release 1.5 traces need the frozen RTL, but $(DESIGN_JSON) names other files"; exit 1; }
-	@rm -rf $(ECO_SIM_DIR)/rtl $(addprefix $(RELEASE_TRACE_DIR)/rtl/,$(addsuffix .log,$(ECO_RUNS)))
-	@$(MAKE) --no-print-directory -k $(foreach run,$(ECO_RUNS),$(RELEASE_TRACE_DIR)/rtl/$(run).log $(ECO_SIM_DIR)/rtl/$(run).log); \
+	@rm -rf $(if $(filter rtl,$(ECO_BAND_CANDIDATE)),$(ECO_SIM_DIR)/rtl) \
+	    $(addprefix $(RELEASE_TRACE_DIR)/rtl/,$(addsuffix .log,$(ECO_RUNS)))
+	@$(MAKE) --no-print-directory -k $(foreach run,$(ECO_RUNS),$(RELEASE_TRACE_DIR)/rtl/$(run).log \
+	    $(if $(filter rtl,$(ECO_BAND_CANDIDATE)),$(ECO_SIM_DIR)/rtl/$(run).log)); \
 	made=$$?; \
-	$(PYTHON) scripts/compare_band_traces.py $(RELEASE_TRACE_DIR)/rtl $(ECO_SIM_DIR)/rtl $(ECO_CASES) --runs $(ECO_RUNS); \
+	$(PYTHON) scripts/compare_band_traces.py $(RELEASE_TRACE_DIR)/rtl $(ECO_SIM_DIR)/$(ECO_BAND_CANDIDATE) \
+	    $(ECO_CASES) --runs $(ECO_RUNS); \
 	compared=$$?; \
 	[ $$made -eq 0 ] || echo "FAIL a trace run could not be made"; \
 	[ $$made -eq 0 ] && [ $$compared -eq 0 ]
