@@ -416,7 +416,7 @@ eco-own-checks:
 	  DESIGN_JSON=design_eco_decision.json SG13G2_OUTPUT=build/eco_decision/synth \
 	  EQCHECK_ROOT=$(shell mkdir -p build && realpath build)/eqcheck/eco_decision
 	$(ECO_MAKE) eco-trace-compare ECO_TRACE_NETLIST=$(ECO_FINAL).v SIM_THREADS=1 -j 4
-	$(ECO_MAKE) eco-band-traces SIM_THREADS=1 -j 4
+	$(ECO_MAKE) eco-band-traces ECO_BAND_CANDIDATE=routed SIM_THREADS=1 -j 4
 
 # The hand-off's trace report compares the scenes run of both netlists.
 eco-views:
