@@ -307,9 +307,11 @@ clock-report: $(FINAL).def $(FINAL).spef
 	  > $(CLOCK_DIR)/$(corner).log 2>&1 || { cat $(CLOCK_DIR)/$(corner).rpt; exit 1; };)
 	cat $(CLOCK_DIR)/slow.rpt $(CLOCK_DIR)/typ.rpt $(CLOCK_DIR)/fast.rpt
 
+UTILIZATION_ARGS ?=
+
 utilization: $(FINAL).def
 	python3 scripts/utilization.py --netlist $(LAYOUT_RESULTS)/1_2_yosys.v --def $(FINAL).def \
-	  $(addprefix --lef ,$(LAYOUT_LEFS)) > build/utilization.txt || { cat build/utilization.txt; exit 1; }
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) $(UTILIZATION_ARGS) > build/utilization.txt || { cat build/utilization.txt; exit 1; }
 	cat build/utilization.txt
 
 # =============================================================================
@@ -407,7 +409,8 @@ eco-signoff: eco-layout
 eco-own-checks:
 	$(ECO_MAKE) floorplan-check check-shared-rtl
 	$(ECO_MAKE) check-shared-rtl DESIGN_JSON=design_eco_decision.json SKY130_RTL_ROOT=$(ECO_SOURCE)/rtl
-	$(ECO_MAKE) $(ECO_CHECKS) scan-sim reset-sim utilization
+	$(ECO_MAKE) $(ECO_CHECKS) scan-sim reset-sim
+	$(ECO_MAKE) $(ECO_CHECKS) UTILIZATION_ARGS="--eco-plan $(ECO_PLAN)/cone.json" utilization
 	$(ECO_MAKE) $(ECO_CHECKS) EM_DIR=build/em/eco_decision CLOCK_DIR=build/clocks_eco_decision \
 	  clock-report em-grid em-signal
 	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_AT_117) EM_DIR=build/em/eco_decision_at_117 \

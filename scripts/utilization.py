@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict
@@ -19,6 +20,7 @@ ADDED_KINDS = [
     ("setup and slew repair", r"^(rebuffer|fanout|load_slew|max_cap|split|wire|max_length|gain)\d+$"),
     ("setup repair, rebuilt logic", r"^remap\d+$"),
     ("antenna diodes", r"^ANTENNA_"),
+    ("decision ECO, added", r"^eco_decision_"),
     ("fill", r"^FILLER_"),
 ]
 
@@ -90,7 +92,9 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist that the flow read")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--eco-plan", help="cone plan of the decision ECO, whose removed cells it names")
     arguments = parser.parse_args()
+    eco_removed = set(json.load(open(arguments.eco_plan))["removed_cells"]) if arguments.eco_plan else set()
 
     sizes = read_sizes(arguments.lef)
     synthesized = read_netlist(arguments.netlist, sizes)
@@ -113,8 +117,13 @@ def main():
             continue
         add("synthesized netlist", sizes[master])
         if name not in routed:
-            add("removed synthesis buffers" if master.startswith("sg13g2_buf") else "removed by repair",
-                -sizes[master], -1)
+            if name in eco_removed:
+                kind = "decision ECO, removed"
+            elif master.startswith("sg13g2_buf"):
+                kind = "removed synthesis buffers"
+            else:
+                kind = "removed by repair"
+            add(kind, -sizes[master], -1)
     for name, master in routed.items():
         if master not in sizes:
             unknown.append("%s (%s, no LEF size)" % (name, master))
@@ -142,6 +151,8 @@ def main():
     order = ["synthesized netlist", "removed synthesis buffers", "removed by repair", "scan flip-flops",
              "scan enable buffers", "ties, register pins", "ties, macro pins", "port buffers",
              "clock tree", "setup and slew repair", "setup repair, rebuilt logic", "resizing", "hold repair", "antenna diodes"]
+    if arguments.eco_plan:
+        order += ["decision ECO, removed", "decision ECO, added"]
     print("%-28s %9s %14s" % ("kind", "cells", "area um2"))
     total_count = 0
     total_area = 0.0
