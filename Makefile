@@ -425,7 +425,9 @@ eco-own-checks:
 eco-views:
 	mkdir -p build/verif/eco_decision/handoff
 	cp build/verif/eco_decision/sky130/scenes.log build/verif/eco_decision/handoff/sky130.log
+	cp build/verif/eco_decision/sky130/scenes.status build/verif/eco_decision/handoff/sky130.status
 	cp build/verif/eco_decision/routed/scenes.log build/verif/eco_decision/handoff/sg13g2.log
+	cp build/verif/eco_decision/routed/scenes.status build/verif/eco_decision/handoff/sg13g2.status
 	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_VIEWS) handoff-views
 	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_VIEWS) handoff-check
 	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_VIEWS) $(ECO_AT_117) handoff-check

@@ -65,11 +65,14 @@ reason = "the old comparator, which no path of the new rule reads, is swept by t
 # Faults
 
 # The old rule, put back into the patched copy, must fail the copy's bench
-# on the band cases. The lane schedule bugs of the frozen design are planted
+# on the band cases. The scenes run's case files are copied for it, since a
+# project copy leaves out large built files. The lane schedule bugs of the frozen design are planted
 # in the copy, where one RTL assertion stops each in every run.
 [[fault]]
 patch = "eco/faults/old_decision_rule.patch"
 fails = "bench"
+needs = ["build/eco_decision/src/tests/cases/scenes_pixels.hex",
+         "build/eco_decision/src/tests/cases/scenes_records.hex"]
 
 [[fault]]
 patch = "eco/faults/lane_results_collide.patch"
