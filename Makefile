@@ -141,10 +141,12 @@ $(ECO_PLAN)/edits.tcl: $(ECO_PLAN)/cone.json $(ECO_LOGIC)/cfar_decision_eco.v sc
 # is the sign-off's reference for the ECO, and the sky130 one the trace
 # reference.
 .PHONY: eco-synth
+ECO_SYNTH := DESIGN_JSON=design_eco_decision.json SG13G2_OUTPUT=build/eco_decision/synth \
+             SYNTH_LIKE=build/synth/choices.txt
+
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory synth DESIGN_JSON=design_eco_decision.json \
-	  SG13G2_OUTPUT=build/eco_decision/synth SYNTH_LIKE=build/synth/choices.txt
+	$(MAKE) --no-print-directory synth $(ECO_SYNTH)
 	$(MAKE) --no-print-directory synth-sky130 SKY130_RTL_ROOT=$(ECO_SOURCE)/rtl \
 	  SKY130_OUTPUT=build/eco_decision/synth_sky130
 	$(MAKE) --no-print-directory check-shared-rtl DESIGN_JSON=design_eco_decision.json \
@@ -211,6 +213,25 @@ power-breakdown:
 runs/06_route.png runs/08_route.png runs/10_route_135.png runs/12_route.png runs/12_route_135.png \
 runs/13_route_compact.png runs/14_route_compact_135.png: $(LAYOUT_REPORTS)/6_final.png
 	convert $< -resize 800x -colors 256 PNG8:$@
+
+# Release 1.6: the routed ECO database, and an inset of the old comparator's
+# region with the new cells outlined
+ECO_INSET_AREA := 1170 1390 1250 1455
+
+runs/15_route_eco.png: $(ECO_DECISION_REPORTS)/6_final.png
+	convert $< -resize 800x -colors 256 PNG8:$@
+
+runs/15_route_eco_inset.png: $(ECO_DECISION_RESULTS)/6_final.def scripts/eco_picture.py
+	@mkdir -p build/pictures
+	{ echo 'read_lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef'; \
+	  $(foreach lef,$(LAYOUT_LEFS),echo 'read_lef $(lef)';) \
+	  echo 'read_def $<'; \
+	  echo 'save_image -area {$(ECO_INSET_AREA)} -width 640 $(foreach kind,Signal Power Ground Clock,-display_option {Nets/$(kind) false}) build/pictures/eco_inset.png'; \
+	} > build/pictures/eco_inset.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit build/pictures/eco_inset.tcl > build/pictures/eco_inset.log 2>&1
+	$(PYTHON) scripts/eco_picture.py --def $< --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --area $(ECO_INSET_AREA) --input build/pictures/eco_inset.png --output build/pictures/eco_inset_marked.png
+	convert build/pictures/eco_inset_marked.png -colors 64 PNG8:$@
 
 # The gcell edges that the final route guides fill most, over the routed cells
 runs/08_congestion.png: $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/route.guide flow/config.mk
@@ -415,8 +436,7 @@ eco-own-checks:
 	  clock-report em-grid em-signal
 	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_AT_117) EM_DIR=build/em/eco_decision_at_117 \
 	  CLOCK_DIR=build/clocks_eco_decision_at_117 clock-report em-grid em-signal
-	$(ECO_MAKE) equivalence-layout EQCHECK_LAYOUT_NETLIST=$(CURDIR)/$(ECO_FINAL).v \
-	  DESIGN_JSON=design_eco_decision.json SG13G2_OUTPUT=build/eco_decision/synth \
+	$(ECO_MAKE) equivalence-layout EQCHECK_LAYOUT_NETLIST=$(CURDIR)/$(ECO_FINAL).v $(ECO_SYNTH) \
 	  EQCHECK_ROOT=$(shell mkdir -p build && realpath build)/eqcheck/eco_decision
 	$(ECO_MAKE) eco-trace-compare ECO_TRACE_NETLIST=$(ECO_FINAL).v SIM_THREADS=1 -j 4
 	$(ECO_MAKE) eco-band-traces ECO_BAND_CANDIDATE=routed SIM_THREADS=1 -j 4

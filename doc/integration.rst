@@ -742,3 +742,32 @@ The static drop, with the 486 VDD and 476 VSS feed points of section
 each grade's sign-off. The worst supply-grid element stands at 0.125 of its
 105 C limit at 135 MHz and 0.109 at 117.5 MHz (VSS Metal1), and the worst
 clock or signal net at 0.123 and 0.107 (single Via4 cuts of clock nets).
+
+11 Decision on the record's fields
+==================================
+
+Release 1.6 is the one die of section 10 with one change of function:
+record bit 63 is decided on the record's own fields, so that a chip or
+its software can recompute every decision as log_intensity >
+4 · log_threshold (specification, sections 2.7 and 12). Only records in a
+band narrower than 2^-10 of a log2 unit change, from 0 to 1. The change
+is an ECO on release 1.5's routed database: 38 cells of the old
+comparator are removed and 34 new cells are placed in its region, and no
+other cell moves or changes size. Pins, pin order, outline, supplies,
+clock tree, scan chains and their order, constraints of both grades and
+modes, latencies and the ring frame are those of release 1.5, and the
+views come from ``build/handoff_eco_decision/``.
+
+.. table:: Decision rule of each release
+
+   ==============  ============================================  ===============================
+   Release         Decision bit                                  Recomputable from the record
+   ==============  ============================================  ===============================
+   1.0 to 1.5      16 · log_intensity > lt, unrounded            no, within the band
+   1.6             16 · log_intensity > 64 · log_threshold       yes
+   ==============  ============================================  ===============================
+
+A chip that moves from release 1.5 to 1.6 takes the new GDS, netlists,
+SPEF and timing models. The LEF abstract and the chain order do not
+change. The timing models differ only on arcs that pass near the new
+cells, and the chip's timing at both grades holds as in section 10.

@@ -74,3 +74,33 @@ lublin_cfar_compact_135_at_117,setup_slack_ns,1.46054
 lublin_cfar_compact_135_at_117,synth_cells,39003
 lublin_cfar_compact_135_at_117,timed_endpoints,41550
 lublin_cfar_compact_135_at_117,wire_length_um,3.30316e+06
+lublin_cfar_eco_decision,bench_cycles_per_kpixel,2000
+lublin_cfar_eco_decision,bench_tile_cycles_per_kpixel,14050
+lublin_cfar_eco_decision,cell_area_um2,1.01813e+06
+lublin_cfar_eco_decision,core_area_um2,3.61439e+06
+lublin_cfar_eco_decision,die_area_um2,3.69708e+06
+lublin_cfar_eco_decision,excepted_endpoints,3540
+lublin_cfar_eco_decision,exceptions,22
+lublin_cfar_eco_decision,hold_slack_ns,0.019886
+lublin_cfar_eco_decision,max_delays_ns,105.917
+lublin_cfar_eco_decision,period_ns,7.407
+lublin_cfar_eco_decision,power_mw,61.6075
+lublin_cfar_eco_decision,setup_slack_ns,0.357599
+lublin_cfar_eco_decision,synth_cells,39109
+lublin_cfar_eco_decision,timed_endpoints,41550
+lublin_cfar_eco_decision,wire_length_um,3.30367e+06
+lublin_cfar_eco_decision_at_117,bench_cycles_per_kpixel,2000
+lublin_cfar_eco_decision_at_117,bench_tile_cycles_per_kpixel,14050
+lublin_cfar_eco_decision_at_117,cell_area_um2,1.01813e+06
+lublin_cfar_eco_decision_at_117,core_area_um2,3.61439e+06
+lublin_cfar_eco_decision_at_117,die_area_um2,3.69708e+06
+lublin_cfar_eco_decision_at_117,excepted_endpoints,3540
+lublin_cfar_eco_decision_at_117,exceptions,22
+lublin_cfar_eco_decision_at_117,hold_slack_ns,0.019886
+lublin_cfar_eco_decision_at_117,max_delays_ns,98.51
+lublin_cfar_eco_decision_at_117,period_ns,8.51
+lublin_cfar_eco_decision_at_117,power_mw,53.8281
+lublin_cfar_eco_decision_at_117,setup_slack_ns,1.4606
+lublin_cfar_eco_decision_at_117,synth_cells,39109
+lublin_cfar_eco_decision_at_117,timed_endpoints,41550
+lublin_cfar_eco_decision_at_117,wire_length_um,3.30367e+06
