@@ -797,3 +797,61 @@ from 0.729 to 0.273 of the run, the lane result from 0.729 to 0.091, the
 threshold's record data from 0.729 to 0.364 and the intake's pin data
 from 0.270 to 0.086, while the FIFO entries and the window's guard history
 keep their duties, since they loaded only when needed before.
+
+15 Decision ECO
+===============
+
+Release 1.6 is verified on a patched copy under ``build/eco_decision/src``
+(specification, section 12), made by ``make eco-sources`` from the frozen
+files and the patches in ``eco/``. The frozen testbench and cases stay
+those of the one die. The patched testbench reads the patched model's own
+case folder, ``build/eco_decision/src/tests/cases/``, and fails a run
+whose index is empty, so a missing folder cannot pass unread. Its twelve
+sign-off runs are those of section 4. The scenes run ends with two
+directed entries of 25 rows, under configurations A (EDGE_DECIDE 0) and B
+(EDGE_DECIDE 1), whose earlier entries are those of release 1.5. Each
+holds four cells whose pixel is chosen for an exact end of the band, and
+the patched model asserts every hit.
+
+.. table:: Directed band cells of the scenes run
+
+   =====  ======  ======  ============  ========  ==========  ========
+   Entry  Config  Cell    Row, column   Band end  lt          Decision
+   =====  ======  ======  ============  ========  ==========  ========
+   5      A       edge    12, 6         high      1,007,216   0
+   5      A       inner   12, 192       low       893,614     1
+   5      A       inner   12, 320       high      895,136     1
+   5      A       edge    2, 448        low       946,976     0
+   6      B       edge    12, 6         low       998,581     1
+   6      B       inner   12, 192       low       848,767     1
+   6      B       inner   12, 320       high      850,928     1
+   6      B       edge    2, 448        high      1,009,840   1
+   =====  ======  ======  ============  ========  ==========  ========
+
+The two edge cells under A keep decision 0 by the edge rule, so six
+records of the bench lie in the band. None of the about 420,000 records of
+release 1.5's cases does. The ECO's sign-off lists three faults, each
+planted in the copy: the old rule, which fails the scenes run at the six
+band records, and the two lane schedule faults of the frozen design.
+
+.. table:: Checks of the decision ECO
+
+   ===================================  ==========================================================
+   Check                                Target
+   ===================================  ==========================================================
+   ``make eco-simulation``              every run of the patched testbench on the patched RTL
+   ``make eco-trace-compare``           traces of the patched sky130 netlist equal to those of the
+                                        routed ECO netlist (``ECO_TRACE_NETLIST``), every run
+   ``make eco-band-traces``             traces against release 1.5 (the frozen RTL, testbench and
+                                        cases) differ exactly in the records that the patched
+                                        model lists in ``RUN_band.txt``, from 0 to 1, and in no
+                                        other; with ``ECO_BAND_CANDIDATE=routed``, on the routed
+                                        ECO netlist
+   ===================================  ==========================================================
+
+The band comparison (``scripts/compare_band_traces.py``) was seen to fail
+on a trace with one flipped record, a band list with one entry removed, a
+trace with one line removed, a missing band file and a garbled band line.
+It cannot see a band record dropped together with its check in a new
+entry, which release 1.5 never ran, but the testbench checks every record
+of the new entries against the model.
