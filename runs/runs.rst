@@ -493,3 +493,53 @@ rows the markers of the kit's decks.
      - --
      - 971,149
      - 14_one_die.rst
+   * - 15A
+     - 3a0ce5f
+     - decision ECO stage, trial on release 1.5's routed database: edits, locked legalization and incremental global route done; detailed route stopped, 40 new pins shut in by metal fill (DRT-0073)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - 15_decision_eco.rst
+   * - 15B
+     - 3a0ce5f
+     - trial with all metal fill removed and put back by the flow's fill stage: routed with no violation, antennas clean, all fill cells placed again
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - 15_decision_eco.rst
+   * - 15C
+     - 3a0ce5f
+     - kept stage: fill cells out only around the old comparator (1,037 out, 1,026 in); frozen check 34 cells added, 38 removed, 0 moved, 112 nets rerouted; equivalence failed with the first synthesis of the patched copy (7 registers undecided) and passed with the copy synthesized like the frozen run
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 1,018,131
+     - 15_decision_eco.rst
+   * - 15T
+     - 8ce1c45
+     - working tree, ECO DEF 356df03bd814f818: recording sign-off of both configurations (checks of the recorded figures); full sign-off of the 135 MHz configuration on the previous ECO DEF passed 30 checks, faults and record failed (section 5)
+     - +0.358 (+1.461 at 8.51 ns)
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 1,018,131
+     - 15_decision_eco.rst
+   * - 15Y
+     - 8ce1c45
+     - fresh clone (the CI run's build folder, then make finish): the three layouts of releases 1.3 and 1.4 rebuilt, DEFs dc6fa4d88479bb57, 968b9a0ee4c9f95d, f7f7437d8660f9f0 and netlists equal runs 12 and 13; sign-off not run again
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - equal to 14X
+     - 15_decision_eco.rst
