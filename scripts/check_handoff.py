@@ -663,7 +663,14 @@ def main():
     try:
         signoff_report = json.loads((signoff / "report.json").read_text())
         figures = signoff_report["figures"]
-        signed = next(value for key, value in signoff_report["inputs"].items() if key.endswith("6_final.def"))
+        # An ECO's sign-off also reads its start DEF, so the signed layout is
+        # the one in the folder that is read back.
+        layouts = {key: value for key, value in signoff_report["inputs"].items() if key.endswith("6_final.def")}
+        named = [value for key, value in layouts.items()
+                 if key.endswith(f"{Path(arguments.layout).name}/6_final.def")]
+        signed = named[0] if len(named) == 1 else next(iter(layouts.values())) if len(layouts) == 1 else None
+        if signed is None:
+            raise ValueError(f"no single signed DEF among {sorted(layouts)}")
         own = sha256(definition)
         report.add(f"Layout {definition}, sha256 {own[:16]}; sign-off verdict {signoff_report['verdict']}, "
                    f"its DEF {signed[:16]}")
