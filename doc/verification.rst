@@ -829,8 +829,8 @@ the patched model asserts every hit.
    =====  ======  ======  ============  ========  ==========  ========
 
 The two edge cells under A keep decision 0 by the edge rule, so six
-records of the bench lie in the band. None of the about 420,000 records of
-release 1.5's cases does. The ECO's sign-off lists three faults, each
+records of the bench lie in the band. None of the 401,685 records of
+release 1.5's thirteen runs does. The ECO's sign-off lists three faults, each
 planted in the copy: the old rule, which fails the scenes run at the six
 band records, and the two lane schedule faults of the frozen design.
 
