@@ -768,6 +768,10 @@ views come from ``build/handoff_eco_decision/``.
    ==============  ============================================  ===============================
 
 A chip that moves from release 1.5 to 1.6 takes the new GDS, netlists,
-SPEF and timing models. The LEF abstract and the chain order do not
-change. The timing models differ only on arcs that pass near the new
-cells, and the chip's timing at both grades holds as in section 10.
+SPEF and timing models. The LEF abstract, the chain order, the pin order
+and the constraints of both grades and both modes are the same files as
+release 1.5's. Values in the timing models moved by at most 0.55 ps at
+the slow corner, 0.34 ps at the typical and 0.21 ps at the fast one
+(run 15 against run 14), on fewer than 300 table rows each. The sign-off
+figures at both grades are those of release 1.5 (section 10), and the
+read-back of the views passed against both ECO configurations.

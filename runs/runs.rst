@@ -543,3 +543,13 @@ rows the markers of the kit's decks.
      - --
      - equal to 14X
      - 15_decision_eco.rst
+   * - 15
+     - 8ce1c45, e4faebc
+     - release 1.6 from a clean checkout: release 1.5 rebuilt equal to run 14, ECO DEF 356df03bd814f818; SIGNOFF PASS with release bars in both ECO configurations (32 checks each, frozen included; 34 cells added, 38 removed, 0 moved, 112 nets rerouted); decks: 2 density rules pending; every own check, equivalence and both trace comparisons pass; the call stopped at the hand-off read-back (script took the start DEF), which passed at both grades in the same clone after the fix, with the power steps
+     - +0.358 (+1.461 at 8.51 ns)
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 1,018,131
+     - 15_decision_eco.rst
