@@ -54,7 +54,7 @@ figures of release 1.6 from run 15, the release run at commit
 | Electromigration, grid / clock or signal net, against the 105 C limit | within limit | 0.125 / 0.123 | 0.109 / 0.107 |
 | Global-route overflow | none | 0 | the same layout |
 | DRC main rules, LVS, antennas | clean | 0 markers, 11 of 11, clean | the same layout |
-| DRC extra rules and density | clean | 0 extra-rule markers; density: global Activ 33.45% and TopMetal2 0% pending, Metal1 to Metal5 36 to 45% | the same layout |
+| DRC extra rules and density | clean | 0 extra-rule markers; density: global Activ 33.45% and TopMetal2 0% pending, Metal1 to Metal5 36 to 50%, TopMetal1 34% | the same layout |
 | Strict antenna deck (machine's notes) | reported | 0 markers | the same GDS |
 | ECO size: cells added, removed, moved, resized; nets rerouted | 40, 38, 0, 0; 120 at most | 34, 38, 0, 0; 112 | the same database |
 | Kept from release 1.5: ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged | unchanged |
