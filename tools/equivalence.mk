@@ -70,3 +70,13 @@ equivalence: $(SG13G2_OUTPUT)/$(BLOCK).v
 
 equivalence-layout: $(EQCHECK_LAYOUT_NETLIST) $(SG13G2_OUTPUT)/$(BLOCK).v
 	$(call prove,$<,$(EQCHECK_ROOT)/layout,$(EQCHECK_IGNORED))
+
+# The routed netlist of the decision ECO against the patched copy's RTL,
+# with the stages of the copy's synthesis, in a folder of its own
+ECO_EQUIVALENCE_NETLIST ?=
+
+.PHONY: eco-equivalence
+eco-equivalence:
+	@test -f "$(ECO_EQUIVALENCE_NETLIST)" || { echo "FAIL no netlist '$(ECO_EQUIVALENCE_NETLIST)'"; exit 1; }
+	$(MAKE) --no-print-directory equivalence-layout $(ECO_SYNTH) \
+	  EQCHECK_LAYOUT_NETLIST=$(ECO_EQUIVALENCE_NETLIST) EQCHECK_ROOT=$(EQCHECK_ROOT)/eco_decision
