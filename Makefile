@@ -436,8 +436,7 @@ eco-own-checks:
 	  clock-report em-grid em-signal
 	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_AT_117) EM_DIR=build/em/eco_decision_at_117 \
 	  CLOCK_DIR=build/clocks_eco_decision_at_117 clock-report em-grid em-signal
-	$(ECO_MAKE) equivalence-layout EQCHECK_LAYOUT_NETLIST=$(CURDIR)/$(ECO_FINAL).v $(ECO_SYNTH) \
-	  EQCHECK_ROOT=$(shell mkdir -p build && realpath build)/eqcheck/eco_decision
+	$(ECO_MAKE) eco-equivalence ECO_EQUIVALENCE_NETLIST=$(CURDIR)/$(ECO_FINAL).v
 	$(ECO_MAKE) eco-trace-compare ECO_TRACE_NETLIST=$(ECO_FINAL).v SIM_THREADS=1 -j 4
 	$(ECO_MAKE) eco-band-traces ECO_BAND_CANDIDATE=routed SIM_THREADS=1 -j 4
 
