@@ -249,3 +249,16 @@ hours.
   ran beside other jobs. Why sweep_ring failed with it once was not
   traced; a time-out under load is one possible cause. No test was added.
   Both configurations stay within the bars.
+- The first CI try of ``8ce1c45`` ran with an emptied environment and
+  stopped in the first layout for want of ``PDK_ROOT``, an error of the
+  test set-up. With the environment kept and an empty HOME, CI passed at
+  ``8ce1c45`` (18.6 minutes) and at ``1f454ca`` (18.4 minutes).
+- The strict antenna deck ran twice: on the working tree's first ECO GDS,
+  before the ECO database was rebuilt, and on run 15's GDS. Both found no
+  marker. The deck is an edited copy of the kit's and was not tried on a
+  bad input.
+- After run 15, the ECO's equivalence call moved into the tool include
+  (``make eco-equivalence``), so that the release call names no tool
+  outside ``tools/``. Run again on the working tree's ECO netlist (DEF
+  ``356df03bd814f818``), it gave the same verdict, equivalent. The release
+  call was not run again with it.
