@@ -44,7 +44,7 @@ figures of release 1.6 from run 15, the release run at commit
 | Figure | Target (the one die) | 135 MHz | 117.5 MHz |
 |---|---|---|---|
 | Setup at slow, func (0.26 ns uncertainty, 5% OCV) | met at 7.407 ns and 8.51 ns | +0.358 ns | +1.461 ns |
-| Decision path, setup at slow | met | +1.904 ns (1.5: +2.065 ns) | +3.007 ns |
+| Decision path, setup at slow | met | +1.904 ns (release 1.5, run 14: +2.065 ns) | +3.007 ns |
 | Hold at fast, both modes | met (0.05 ns uncertainty) | +0.020 ns | +0.020 ns |
 | Scan shift, setup at slow | 40 ns | +7.509 ns | +7.509 ns |
 | Die | at most 3,700,000 um2 | 3,697,076 um2 | the same die |
@@ -55,7 +55,7 @@ figures of release 1.6 from run 15, the release run at commit
 | Global-route overflow | none | 0 | the same layout |
 | DRC main rules, LVS, antennas | clean | 0 markers, 11 of 11, clean | the same layout |
 | DRC extra rules and density | clean | 0 extra-rule markers; density: global Activ 33.45% and TopMetal2 0% pending, Metal1 to Metal5 36 to 50%, TopMetal1 34% | the same layout |
-| Strict antenna deck (machine's notes) | reported | 0 markers | the same GDS |
+| Strict antenna deck (machine's notes), on run 15's GDS | reported | 0 markers | the same GDS |
 | ECO size: cells added, removed, moved, resized; nets rerouted | 40, 38, 0, 0; 120 at most | 34, 38, 0, 0; 112 | the same database |
 | Kept from release 1.5: ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged | unchanged |
 | Equivalence with the patched copy's synthesis, and with its RTL | proved | passed (sign-off); the equivalence check proves the routed netlist equal to the patched RTL | passed |
@@ -103,7 +103,8 @@ Open or not checked:
 - The power targets are outside the locked limits, so sign-off does not
   judge them.
 - The release call of run 15 was not repeated from one commit after the
-  read-back fix.
+  read-back fix, nor after the ECO's equivalence call moved into
+  `tools/` (run again alone on the same netlist: equivalent).
 - The open items of earlier releases are listed in `runs/releases.rst`.
 
 ## Building
