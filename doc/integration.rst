@@ -102,6 +102,10 @@ The port registers of ``clk`` lie within 0.035 ns (117.5 MHz) and
    ``ring_clk``  20 MHz      25 MHz      0.927 / 0.598 / 0.416 ns (135 MHz layout)
    ============  ==========  ==========  ====================================
 
+``ring_clk`` may stop between any two of its edges after power-up. An open
+transfer completes once it runs again. A reset acts only while its clock
+runs (section 3.3).
+
 3.2 Port budgets
 ----------------
 

@@ -71,8 +71,8 @@ has room for every record that can still arrive. It is never high in two
 cycles in a row, because the input is registered at the pin. The intake passes at most one beat to the pipeline
 every eight cycles, so inside a tile ``pix_ready`` is high in at most one
 cycle of eight while the input is always valid. While idle and enabled, the
-intake accepts a beat every second cycle and discards it unless it carries
-``pix_first``.
+intake accepts a beat every second cycle under the same holding-register and
+FIFO conditions, and discards it unless it carries ``pix_first``.
 
 2.3 Outcomes at the pixel port
 ------------------------------
@@ -93,7 +93,9 @@ follow the tile format.
                                                    as received pixels do. The tile holds that row.
    Beat during a flush                             Not accepted. ``pix_ready`` is low until the flush ends.
    Detector disabled while idle                    No tile starts. ``pix_ready`` is low.
-   Detector disabled inside a tile                 The tile and its flush finish. No new tile starts.
+   Detector disabled inside a tile                 The tile and its flush finish. The detector is disabled from
+                                                   the core's copy (section 4.2), so a tile that starts before the
+                                                   copy runs under the new frame. No later tile starts.
    Pixel of value 0                                Taken as 1. Its log-intensity is LC[0] = 102, as for 1.
    ==============================================  ===============================================================
 
@@ -189,7 +191,7 @@ the cumulant unit applies to the whole tile.
    ``ring_load`` while a transfer is open       Ignored. The busy bit reads 1.
    ``ring_load`` held high for several cycles   Each cycle is a separate load request.
    Load while no tile is in the solver section  Copied 2 to 3 core cycles after the request
-                                                rises, 8 to 9 core cycles after the load edge.
+                                                rises, one ``ring_clk`` cycle after the load edge.
    Load while a tile is in the solver section   Copied in the cycle after the tile's last record
                                                 leaves the threshold unit.
    Ring input before the ring reset releases    Ignored (see section 5).

@@ -274,11 +274,11 @@ The whole-tile rate is the time from the first accepted beat of a tile to
 the transfer of its last record, per 1,000 records, with ``pix_valid`` and
 ``rec_ready`` always high. The workload and square_tile runs print it as a
 ``NOTE whole-tile rate`` line, and fail a tile that takes longer than the
-tile time of the specification, section 3.9, plus 52 cycles. The last
-record leaves P + 1 = 52 cycles after the last beat issues, and the first
-beat may be accepted up to 8 cycles ahead of its issue, which the frame of
-the last beat covers. The figures below were measured in both Verilator and
-the simulator, which agree to the cycle.
+tile time of the specification, section 3.9, plus 52 cycles, the count at
+the first beat's place in its frame in these runs. The first beat waits for
+the next frame start to issue, and over its eight places a tile takes 47 to
+54 cycles more (specification, section 3.9). The figures below were measured
+in both Verilator and the simulator, which agree to the cycle.
 
 .. table:: Whole-tile rate
 
@@ -379,7 +379,8 @@ The cases below are not exercised by the runs.
   ``WHITE_BOX`` the test enable of every clock gate.
 - The ring reset with ``test_mode`` at 1.
 - The time from a load to the copy while idle is not measured against the
-  stated 10 core cycles. The runs allow 10 ring cycles.
+  interface, section 4.2 (2 to 3 core cycles after the request rises). The
+  runs allow 10 ring cycles.
 
 9 Simulations of netlists and resets
 ====================================

@@ -93,7 +93,8 @@ def newton_step(a, c):
 
 
 def piecewise_inverse(c):
-    """Roughness whose piecewise-linear trigamma equals c, by bisection."""
+    """Roughness at which the piecewise-linear trigamma equals c, rounded
+    down: the largest u5.10 code at which it is still above c, by bisection."""
     low = A_MIN
     high = A_MAX
     for _ in range(20):
