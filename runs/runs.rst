@@ -553,3 +553,23 @@ rows the markers of the kit's decks.
      - 0
      - 1,018,131
      - 15_decision_eco.rst
+   * - 16
+     - 692bed9
+     - fresh clone, ``.ci/run`` with an empty HOME after the document corrections: design, bench, coverage, mutants, layout of every configuration through placement, early sign-off; passed in 12.5 min
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16_documents.rst
+   * - 16L
+     - 692bed9, 5c4a4ec
+     - ``signoff lock``: failed at 692bed9 (testbench comment edited, spare-cell limits not copied), passed at 5c4a4ec after the locked files were copied again
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16_documents.rst

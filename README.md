@@ -32,7 +32,13 @@ hand-off read-back, whose script took the ECO's start DEF for the signed
 one. After the fix (`e4faebc`, no built file changes), the read-back of
 both grades and the power steps passed in the same clone; the one-call
 release was not repeated. Its record is `runs/15_decision_eco.rst`. The
-other commits after `8ce1c45` hold documents and the run record.
+other commits after `8ce1c45` hold documents, run records and the locked
+files. After `e4faebc`, no RTL, constraint or layout script changed:
+the ECO's equivalence call moved into `tools/` (run alone on the same
+netlist: equivalent), and the commits of run 16 (`692bed9`, `5c4a4ec`)
+corrected documents and one comment in the model, and copied the locked
+files again. CI passed at `692bed9`, and `signoff lock` passes at `5c4a4ec`
+(`runs/16_documents.rst`).
 Releases 1.3, 1.4 and 1.5 rebuild unchanged from `8ce1c45` (runs 15Y and
 15).
 
@@ -105,6 +111,14 @@ Open or not checked:
 - The release call of run 15 was not repeated from one commit after the
   read-back fix, nor after the ECO's equivalence call moved into
   `tools/` (run again alone on the same netlist: equivalent).
+- The locked testbench's comment above `whole_tile_rate` explains its
+  bound (tile time plus 52 cycles) as an upper bound on every tile. A tile
+  takes 47 to 54 cycles more with its first beat's place in its frame
+  (specification, section 3.9). The bound holds at the place in the
+  bench's runs, which measure +52, and a tile at another place could fail
+  it while meeting the specification (verification, section 4.2).
+- Release 1.7, spare cells for metal-only fixes: not started. Its two
+  locked limits files are in `signoff/`, and no configuration reads them.
 - The open items of earlier releases are listed in `runs/releases.rst`.
 
 ## Building
@@ -132,7 +146,8 @@ folder, or left to be made as a plain folder.
 | `make ci` | the CI set, as `.ci/run` runs it |
 
 CI runs the lock, design, bench, coverage and mutant checks of the frozen
-design, the lock, design and bench checks of the ECO configuration, the
+design, the lock, design and bench checks of the ECO configuration (the
+lock check reports not applicable in a clone without the locked files), the
 layout through placement of every configuration, the early sign-off and
 the equivalence of the placed netlist. The ECO configurations' coverage
 and mutants run in the release call only.
