@@ -778,9 +778,9 @@ module lublin_cfar_tb;
 
     // Whole-tile rate of the last tile, run with input always valid and output
     // always ready. The bound is the tile time of the specification, section
-    // 3.9, plus 52 cycles. The last record leaves P + 1 = 52 cycles after the
-    // last beat issues, and the first beat may be accepted up to 8 cycles
-    // ahead of its issue, which the last beat's own frame covers.
+    // 3.9, plus 52 cycles, the count at the first beat's place in its frame
+    // in these runs. The first beat waits for the next frame start to issue,
+    // and over its eight places a tile takes 47 to 54 cycles more.
     task automatic whole_tile_rate(input int records, input int start);
         int rows;
         int tile_cycles;
