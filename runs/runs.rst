@@ -573,3 +573,13 @@ rows the markers of the kit's decks.
      - --
      - --
      - 16_documents.rst
+   * - 17L
+     - 593aa4f
+     - ``signoff lock`` after the locked files were copied again (testbench comment above ``whole_tile_rate`` corrected, code unchanged)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17_testbench_comment.rst

@@ -38,7 +38,9 @@ the ECO's equivalence call moved into `tools/` (run alone on the same
 netlist: equivalent), and the commits of run 16 (`692bed9`, `5c4a4ec`)
 corrected documents and one comment in the model, and copied the locked
 files again. CI passed at `692bed9`, and `signoff lock` passes at `5c4a4ec`
-(`runs/16_documents.rst`).
+(`runs/16_documents.rst`). The locked files were copied once more for run
+17, which brought the corrected comment above the bench's `whole_tile_rate`;
+its code is unchanged (`runs/17_testbench_comment.rst`).
 Releases 1.3, 1.4 and 1.5 rebuild unchanged from `8ce1c45` (runs 15Y and
 15).
 
@@ -111,12 +113,12 @@ Open or not checked:
 - The release call of run 15 was not repeated from one commit after the
   read-back fix, nor after the ECO's equivalence call moved into
   `tools/` (run again alone on the same netlist: equivalent).
-- The locked testbench's comment above `whole_tile_rate` explains its
-  bound (tile time plus 52 cycles) as an upper bound on every tile. A tile
-  takes 47 to 54 cycles more with its first beat's place in its frame
-  (specification, section 3.9). The bound holds at the place in the
-  bench's runs, which measure +52, and a tile at another place could fail
-  it while meeting the specification (verification, section 4.2).
+- The bench's whole-tile bound is the tile time plus 52 cycles, the count
+  at the first beat's place in its frame in the bench's runs, which
+  measure +52. A tile takes 47 to 54 cycles more over the first beat's
+  eight places (specification, section 3.9), so a tile at another place
+  could fail the bound while meeting the specification (verification,
+  section 4.2).
 - Release 1.7, spare cells for metal-only fixes: not started. Its two
   locked limits files are in `signoff/`, and no configuration reads them.
 - The open items of earlier releases are listed in `runs/releases.rst`.
