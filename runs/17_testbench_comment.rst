@@ -27,6 +27,14 @@ test code changed, so the release 1.6 figures of run 15 (commit
      - ``signoff lock`` in the working tree after the copy
      - LOCK PASS, 0 of 12 locked files missing or changed, 0 pending rows
        off the list
+   * - 17
+     - c559611
+     - ``.ci/run`` on a fresh clone with an empty HOME: design, bench,
+       coverage and mutants of the frozen design, design and bench of the
+       decision ECO, the layout of every configuration through placement
+       and the early sign-off
+     - passed, exit 0, 934 s; the bench passed 16 of 16 items with the
+       new comment; the lock check reports not applicable in a clone
 
 2 Open
 ======

@@ -583,3 +583,13 @@ rows the markers of the kit's decks.
      - --
      - --
      - 17_testbench_comment.rst
+   * - 17
+     - c559611
+     - fresh clone, ``.ci/run`` with an empty HOME after the testbench comment was copied: design, bench, coverage, mutants, layout of every configuration through placement, early sign-off; passed in 934 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17_testbench_comment.rst

@@ -40,7 +40,8 @@ corrected documents and one comment in the model, and copied the locked
 files again. CI passed at `692bed9`, and `signoff lock` passes at `5c4a4ec`
 (`runs/16_documents.rst`). The locked files were copied once more for run
 17, which brought the corrected comment above the bench's `whole_tile_rate`;
-its code is unchanged (`runs/17_testbench_comment.rst`).
+its code is unchanged. `signoff lock` passes at `593aa4f`, and CI passed
+at `c559611` (`runs/17_testbench_comment.rst`).
 Releases 1.3, 1.4 and 1.5 rebuild unchanged from `8ce1c45` (runs 15Y and
 15).
 
